@@ -433,9 +433,12 @@ Shadows and commit
 
 ``WINDOW``, ``INTRINSICS``, ``DISTORTION`` and ``TRANSLATION`` have shadow
 registers, which the data path uses. A write to ``COMMIT`` sets
-``commit_pending``. At the start of a frame (when its first pixel is accepted)
-the shadows load from the written registers if ``commit_pending`` is set, and
-the load clears it. A frame therefore never starts on a half-written set.
+``commit_pending``. A write to any of the four shadowed registers clears it.
+At the start of a frame (when its first pixel is accepted) the shadows load
+from the written registers if ``commit_pending`` is set, and the load clears
+it. A frame therefore never starts on a half-written set: once software
+begins to write a new set, the active set stays in use until the new set has
+been written and committed.
 ``FRAME_HEIGHT`` is sampled at the start of each frame, and ``CONTROL`` acts at
 once.
 

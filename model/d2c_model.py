@@ -435,6 +435,9 @@ class Lane:
             self.sof_error = False
         elif register in self.registers:
             self.registers[register] = data
+            if register in (WINDOW, INTRINSICS, DISTORTION, TRANSLATION):
+                # A write to a shadowed register withdraws a pending commit.
+                self.commit_pending = False
 
     def write_grid(self, word, data):
         if self.enabled:

@@ -184,19 +184,24 @@ module d2c_lane_regs (
     end
 
     // COMMIT AND SHADOWS
-    // A COMMIT taken in the same cycle as the start of frame stays pending for the next frame.
+    // A COMMIT taken in the same cycle as the start of frame stays pending for the next frame. A write to a
+    // shadowed register withdraws a pending commit, so a set that is being replaced is never loaded half-written:
+    // the active set stays in use until the new set has been written and committed.
     logic commit_pending;
+    logic commit_withdraw;
     logic shadow_load;
     logic shadow_gated_clk;
 
     assign shadow_load = sof_accepted & commit_pending;
+    assign commit_withdraw = register_write[WINDOW] | register_write[INTRINSICS] | register_write[DISTORTION]
+                           | register_write[TRANSLATION];
 
     always_ff @(posedge clk) begin
         if (core_reset)
             commit_pending <= 1'b0;
         else if (register_write[COMMIT])
             commit_pending <= 1'b1;
-        else if (shadow_load)
+        else if (shadow_load | commit_withdraw)
             commit_pending <= 1'b0;
     end
 

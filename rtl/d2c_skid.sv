@@ -55,9 +55,12 @@ module d2c_skid #(
         m_data <= spare_valid ? spare_data : s_data;
     end
 
+    // The spare register loads on every accepted word, so that m_ready, which arrives late from the port, does
+    // not reach this gate's enable. A word loaded while the main register is free is never read: spare_valid
+    // stays low, and accept is low whenever spare_valid is high, so a held spare word is never overwritten.
     d2c_clock_gate u_spare_gate (
         .clk         (clk),
-        .enable      (~main_free & accept),
+        .enable      (accept),
         .test_enable (scan_en),
         .gated_clk   (spare_gated_clk)
     );

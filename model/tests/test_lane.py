@@ -200,14 +200,38 @@ def test_commit_loads_at_start_of_frame_only():
         lane.push(depth, tuser, tlast)
     assert lane.frames[1].coefficients == first
 
-    lane.write(COMMIT, 0)
     lane.write(WINDOW, 5 | 0xFE << 8)
+    lane.write(COMMIT, 0)
     assert lane.status() >> 17 & 1
     for tuser, tlast, depth in empty:
         lane.push(depth, tuser, tlast)
     loaded = lane.frames[2]
     assert (loaded.coefficients.fx, loaded.coefficients.voff, loaded.lag) == (0x1234, -2, 5)
     assert not lane.status() >> 17 & 1
+
+
+def test_shadowed_write_withdraws_commit():
+    # A commit for one set, then part of the next set written before the frame starts: the frame keeps the
+    # active set, and loads the new one only after its own commit.
+    lane = configured_lane(2, 2)
+    empty = frame_pixels([[0] * 640] * 2)
+    for tuser, tlast, depth in empty:
+        lane.push(depth, tuser, tlast)
+    first = lane.frames[0].coefficients
+
+    lane.write(INTRINSICS, 0x1234)
+    lane.write(COMMIT, 0)
+    lane.write(WINDOW, 5 | 0xFE << 8)
+    assert not lane.status() >> 17 & 1
+    for tuser, tlast, depth in empty:
+        lane.push(depth, tuser, tlast)
+    assert lane.frames[1].coefficients == first
+
+    lane.write(COMMIT, 0)
+    for tuser, tlast, depth in empty:
+        lane.push(depth, tuser, tlast)
+    loaded = lane.frames[2]
+    assert (loaded.coefficients.fx, loaded.coefficients.voff, loaded.lag) == (0x1234, -2, 5)
 
 
 def test_grid_write_rules():
