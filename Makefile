@@ -15,7 +15,7 @@ LANE_RTL ?= $(sort $(wildcard rtl/*.sv))
 
 .PHONY: help
 help:
-	@echo "make lane-STAGE or top-STAGE, STAGE one of: synth floorplan place cts route final abstract"
+	@echo "make lane-STAGE or top-STAGE, STAGE one of: synth floorplan place detail cts grt route eco final abstract"
 	@echo "make lane-early runs the early sign-off on the placed lane, make lane-image draws it"
 
 # LEVEL TEMPLATE
@@ -45,9 +45,13 @@ $$($(1)_STAMPS)/detail.sum: $$($(1)_STAMPS)/place.sum FORCE
 $$($(1)_STAMPS)/cts.sum: $$($(1)_STAMPS)/detail.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< --section $$($(1)_CONFIG) "CLOCK TREE AND REPAIR" \
 	  $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
-$$($(1)_STAMPS)/route.sum: $$($(1)_STAMPS)/cts.sum FORCE
+$$($(1)_STAMPS)/grt.sum: $$($(1)_STAMPS)/cts.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< --section $$($(1)_CONFIG) ROUTING
-$$($(1)_STAMPS)/final.sum: $$($(1)_STAMPS)/route.sum FORCE
+$$($(1)_STAMPS)/route.sum: $$($(1)_STAMPS)/grt.sum FORCE
+	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$<
+$$($(1)_STAMPS)/eco.sum: $$($(1)_STAMPS)/route.sum FORCE
+	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< $(SCRIPTS)/eco.tcl
+$$($(1)_STAMPS)/final.sum: $$($(1)_STAMPS)/eco.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< --section $$($(1)_CONFIG) FINISHING
 $$($(1)_STAMPS)/abstract.sum: $$($(1)_STAMPS)/final.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$<
@@ -74,22 +78,35 @@ $$($(1)_STAMPS)/cts.done: $$($(1)_STAMPS)/cts.sum | $$($(1)_STAMPS)/detail.done
 	$$($(1)_ORFS) do-cts
 	$(PYTHON) $(SCRIPTS)/vt_share.py --max 28 $$($(1)_RESULTS)/4_cts.odb
 	@touch $$@
-$$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.sum | $$($(1)_STAMPS)/cts.done
-	$$($(1)_ORFS) do-route
+$$($(1)_STAMPS)/grt.done: $$($(1)_STAMPS)/grt.sum | $$($(1)_STAMPS)/cts.done
+	$$($(1)_ORFS) do-5_1_grt
 	@touch $$@
-$$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.sum | $$($(1)_STAMPS)/route.done
+# The router's result is kept as 5_route_main.odb. The ECO stage reads it and writes 5_route.odb, which the
+# finishing stage reads, so a rerun of the ECO always starts from the router's database.
+$$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.sum | $$($(1)_STAMPS)/grt.done
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route_main.odb
+	@touch $$@
+$$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.sum | $$($(1)_STAMPS)/route.done
+	$$($(1)_ORFS) run RUN_SCRIPT=$(abspath $(SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  D2C_ECO_INPUT=$$($(1)_RESULTS)/5_route_main.odb D2C_ECO_OUTPUT=$$($(1)_RESULTS)/5_route.odb
+	@touch $$@
+$$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.sum | $$($(1)_STAMPS)/eco.done
 	$$($(1)_ORFS) do-finish do-gds
 	@touch $$@
 $$($(1)_STAMPS)/abstract.done: $$($(1)_STAMPS)/abstract.sum | $$($(1)_STAMPS)/final.done
 	$$($(1)_ORFS) do-generate_abstract
 	@touch $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-detail $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-abstract
 $(1)-synth: $$($(1)_STAMPS)/synth.done
 $(1)-floorplan: $$($(1)_STAMPS)/floorplan.done
 $(1)-place: $$($(1)_STAMPS)/place.done
+$(1)-detail: $$($(1)_STAMPS)/detail.done
 $(1)-cts: $$($(1)_STAMPS)/cts.done
+$(1)-grt: $$($(1)_STAMPS)/grt.done
 $(1)-route: $$($(1)_STAMPS)/route.done
+$(1)-eco: $$($(1)_STAMPS)/eco.done
 $(1)-final: $$($(1)_STAMPS)/final.done
 $(1)-abstract: $$($(1)_STAMPS)/abstract.done
 endef

@@ -1,6 +1,11 @@
 include = "signoff/d2c_lane.limits.toml"
 design = "designs/d2c_lane.json"
 
+[files]
+synth = "build/flow/d2c_lane/results/asap7/d2c_lane/base/1_2_yosys.v"
+odb = "build/flow/d2c_lane/results/asap7/d2c_lane/base/6_final.odb"
+gds = "build/flow/d2c_lane/results/asap7/d2c_lane/base/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

@@ -1,13 +1,19 @@
-include = "signoff/d2c_top.limits.toml"
+include = ["signoff/d2c_top.limits.toml", "flow/d2c_top/power_sources.toml"]
 design = "designs/d2c_top.json"
+
+[files]
+synth = "build/flow/d2c_top/results/asap7/d2c_top/base/1_2_yosys.v"
+odb = "build/flow/d2c_top/results/asap7/d2c_top/base/6_final.odb"
+gds = "build/flow/d2c_top/results/asap7/d2c_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# The hardened lane, with the views written from its placed database.
+# The hardened lane, with the views written from its final database, one corner a session.
 [[macro]]
 name = "d2c_lane"
+gds = "build/flow/d2c_lane/results/asap7/d2c_lane/base/6_final.gds"
 lef = "build/flow/d2c_top/lane/d2c_lane.lef"
 lib = { slow = "build/flow/d2c_top/lane/d2c_lane_slow.lib", typical = "build/flow/d2c_top/lane/d2c_lane_typical.lib", fast = "build/flow/d2c_top/lane/d2c_lane_fast.lib" }
 

@@ -121,8 +121,99 @@ foreach entry $sram_clock_nets {
     [$inst getName] $best [expr {$best_offset * 1e12}] [expr {$target * 1e12}]]
 }
 
+# SCAN CHAIN ORDER
+# Chains were stitched by location before the tree, so neighbours in a chain often hang from leaves far apart in
+# arrival, and each such pair needs hold buffers on its scan input. Each chain keeps its registers and its last
+# register, and the rest are regrouped by clock leaf, leaves in falling order of arrival, so that every scan input is
+# clocked no later than the register feeding it.
+proc serpentine_order {iterms band} {
+  set keyed {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row [expr {-(([$box yMin] + [$box yMax]) / 2 / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [$iterm getInst]]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# The buffer that drives a net, or NULL.
+proc net_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set chain_file [open $::env(D2C_SCAN_ORDER)]
+set header [gets $chain_file]
+set chains {}
+while {[gets $chain_file line] >= 0} {
+  lassign [split $line \t] index clock position name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 937 "scan register $name is not in the design"
+  }
+  dict lappend chains $index $inst
+  dict set clocks $index $clock
+}
+close $chain_file
+
+sta::worst_slack_cmd max
+set band [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+set chain_file [open $::env(D2C_SCAN_ORDER).new w]
+puts $chain_file $header
+dict for {index members} $chains {
+  # Placement may have buffered a register's output, so a scan input is traced back through buffers.
+  set outputs {}
+  foreach inst $members { dict set outputs [[$inst findITerm QN] getNet] 1 }
+  set head ""
+  foreach inst $members {
+    set net [[$inst findITerm SI] getNet]
+    while {![dict exists $outputs $net] && [set driver [net_buffer $net]] ne "NULL"} {
+      set net [[$driver findITerm A] getNet]
+    }
+    if {![dict exists $outputs $net]} { lappend head [[$inst findITerm SI] getNet] }
+  }
+  if {[llength $head] != 1} {
+    utl::error FLW 938 "scan chain $index has [llength $head] entry points"
+  }
+
+  set tail [lindex $members end]
+  set groups {}
+  foreach inst [lrange $members 0 end-1] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
+  }
+  set keyed {}
+  dict for {leaf iterms} $groups {
+    set arrivals [lsort -real [lmap iterm $iterms {clock_arrival $iterm}]]
+    lappend keyed [list [lindex $arrivals [expr {[llength $arrivals] / 2}]] $iterms]
+  }
+  set order {}
+  foreach item [lsort -real -decreasing -index 0 $keyed] {
+    lappend order {*}[serpentine_order [lindex $item 1] $band]
+  }
+  lappend order $tail
+
+  set previous [lindex $head 0]
+  set position 0
+  foreach inst $order {
+    set iterm [$inst findITerm SI]
+    $iterm disconnect
+    $iterm connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $chain_file "$index\t[dict get $clocks $index]\t$position\t[$inst getName]"
+    incr position
+  }
+  utl::info FLW 939 "scan chain $index regrouped over [dict size $groups] clock leaves"
+}
+close $chain_file
+file rename -force $::env(D2C_SCAN_ORDER).new $::env(D2C_SCAN_ORDER)
+
 # TIMING REPAIR
-# The SRAM clock nets changed after the last estimate, and repair refuses stale parasitics.
+# The SRAM clock nets and the scan inputs changed after the last estimate, and repair refuses stale parasitics.
 estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper

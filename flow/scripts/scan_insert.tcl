@@ -189,6 +189,17 @@ foreach chain $chains {
   set members [concat [lreplace $members $position $position] [list [lindex $members $position]]]
 
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+
+  # At the top the RTL joins scan_in to the first lane's chain. The top's segment goes between them.
+  set sink NULL
+  if {[info exists ::env(D2C_SCAN_SINK)]} {
+    set sink_inst [$block findInst [lindex [split $::env(D2C_SCAN_SINK) /] 0]]
+    set sink [$sink_inst findITerm "[lindex [split $::env(D2C_SCAN_SINK) /] 1]\[$index\]"]
+    if {$sink eq "NULL" || [$sink getNet] ne $previous} {
+      utl::error FLW 930 "$::env(D2C_SCAN_SINK)\[$index\] is not on scan_in\[$index\]"
+    }
+    $sink disconnect
+  }
   set position 0
   foreach inst $members {
     [$inst findITerm SI] connect $previous
@@ -200,6 +211,13 @@ foreach chain $chains {
     }
     puts $order "$index\t$clock\t$position\t[$inst getName]"
     incr position
+  }
+
+  if {$sink ne "NULL"} {
+    $sink connect $previous
+    utl::info FLW 929 "scan chain $index on $clock: [llength $members] registers ahead of $::env(D2C_SCAN_SINK)"
+    incr index
+    continue
   }
 
   # The RTL ties scan_out low. The port moves onto the last register's output and the tie goes.
