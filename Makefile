@@ -120,6 +120,57 @@ $(eval $(call level,lane,d2c_lane,$(LANE_RTL)))
 lane-early: lane-place
 	signoff run signoff/d2c_lane.toml --early $(lane_RESULTS)/3_3_place_gp.odb --out build/signoff-early/d2c_lane
 
+# SIGN-OFF
+# Every level from a clean checkout to GDS with its ECO, then the lane's sign-off, the top's (which reads the lane's
+# run) and the project's own checks. A level that fails does not stop the next one, and the target fails at the end.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-final
+	$(MAKE) top-final LANE_VIEW_STAGE=final
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/d2c_lane.toml --out $(SIGNOFF_OUT)/d2c_lane; echo $$? >$(SIGNOFF_OUT)/d2c_lane.status
+	signoff run signoff/d2c_top.toml --out $(SIGNOFF_OUT)/d2c_top; echo $$? >$(SIGNOFF_OUT)/d2c_top.status
+	$(MAKE) checks-lane checks-top LANE_VIEW_STAGE=final; echo $$? >$(SIGNOFF_OUT)/checks.status
+	@cat $(SIGNOFF_OUT)/d2c_lane.status $(SIGNOFF_OUT)/d2c_top.status $(SIGNOFF_OUT)/checks.status | \
+	  awk '$$1 != 0 { failed = 1 } END { if (NR != 3 || failed) { print "signoff: a level or a check failed"; exit 1 } }'
+
+-include flow/checks.mk
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty a corner (each written in a session of its own), netlist, SPEF and the mode SDCs of each
+# level, from its final database.
+HANDOFF := build/handoff
+lane_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+top_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(D2C_LANE_VIEWS)/d2c_lane_typical.lib $$(D2C_SRAM_LIB)
+
+define handoff
+$(HANDOFF)/$(2)/$(2)_%.lib: $$($(1)_STAMPS)/final.done $(SCRIPTS)/views.tcl $(CONSTRAINTS)/$(2).func.sdc
+	@rm -f $$@ $$(if $$(filter slow,$$*),$(HANDOFF)/$(2)/$(2).lef)
+	$$($(1)_ORFS) CORNERS=$$* run TYPICAL_LIB_FILES='$$($(1)_TYPICAL_LIBS)' \
+	  RUN_SCRIPT=$(abspath $(SCRIPTS)/views.tcl) RUN_LOG_NAME_STEM=handoff_views_$$* \
+	  D2C_VIEW_DB=$$($(1)_RESULTS)/6_final.odb D2C_VIEW_DIR=$(abspath $(HANDOFF)/$(2)) \
+	  D2C_VIEW_SDC=$(abspath $(CONSTRAINTS)/$(2).func.sdc)
+	@test -s $$@
+
+.PHONY: $(1)-handoff
+$(1)-handoff: $(HANDOFF)/$(2)/$(2)_slow.lib $(HANDOFF)/$(2)/$(2)_typical.lib $(HANDOFF)/$(2)/$(2)_fast.lib
+	cp $$($(1)_RESULTS)/6_final.gds $(HANDOFF)/$(2)/$(2).gds
+	cp $$($(1)_RESULTS)/6_final.v $(HANDOFF)/$(2)/$(2).v
+	cp $$($(1)_RESULTS)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
+	cp $(CONSTRAINTS)/$(2).func.sdc $(CONSTRAINTS)/$(2).shift.sdc $(HANDOFF)/$(2)/
+	@test -s $(HANDOFF)/$(2)/$(2).lef
+endef
+
+$(eval $(call handoff,lane,d2c_lane))
+$(eval $(call handoff,top,d2c_top))
+
+.PHONY: handoff
+handoff:
+	$(MAKE) lane-handoff
+	$(MAKE) top-handoff LANE_VIEW_STAGE=final
+
 # LAYOUT PICTURE
 # Written from the placed lane by flow/scripts/layout_image.tcl.
 .PHONY: lane-image
