@@ -36,13 +36,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stress +seed=1",
+      "+test=stress+window+window_gaps +seed=1",
       "+test=gaps +seed=1",
       "+test=gaps +seed=2",
       "+test=backpressure +seed=1",
-      "+test=blanking",
-      "+test=commit",
-      "+test=grid_enabled",
+      "+test=blanking+seams",
+      "+test=commit+withdrawn+voff",
+      "+test=grid_enabled+midframe",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_frames",

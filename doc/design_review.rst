@@ -3,9 +3,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, by
-working concrete cases through it. Each finding below has its failing case,
-its severity, the fix now in the specification, and the bench run or flow run
-that covers it. Bench runs are named by their ``+test`` plusarg.
+working concrete cases through it, and a second pass added DR-11 to DR-15.
+Each finding below has its failing case, its severity, the fix now in the
+specification, and the bench run or flow run that covers it. Bench runs are
+named by their ``+test`` plusarg. A run may chain several parts with ``+``, and
+a finding then names its part.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +103,55 @@ that covers it. Bench runs are named by their ``+test`` plusarg.
      - The drop is split 0.5% lane and 2.5% top, with source points along
        the M9 straps under each bump.
      - sign-off ``ir`` at both levels
+   * - DR-11
+     - With the window's last row set by the slot that the retire has freed,
+       a footprint of depth row 101 bound for row 107 (``STRIP_ROWS`` 12,
+       lag 5) is dropped at full input rate and kept when input gaps let the retire of
+       row 95 finish first, so the output depends on the source's timing.
+     - high
+     - The window is set by the footprint's own depth row ``d``, rows
+       ``d - RETIRE_LAG`` to ``d - RETIRE_LAG + STRIP_ROWS - 2``, and the
+       pacing rule holds the footprints until the slot is free.
+     - lane parts ``window`` and ``window_gaps``: one frame with drops at
+       both window edges, at full rate and at more than twice the row time,
+       both equal to the model with its dropped count
+   * - DR-12
+     - If ``VOFF`` also moved the window, a negative offset would let
+       footprints reach rows whose retire had already started.
+     - medium
+     - ``VOFF`` is added to ``cv`` only, the window follows the depth row, and
+       every frame sends its ``H`` rows.
+     - lane part ``voff``: offsets of -6 and +6 at 16 rows, then -128 and
+       +127, each frame against the model
+   * - DR-13
+     - A frame height written below the current row, or an enable cleared,
+       in mid-frame could end the frame early or leave it unflushed, and a
+       grid written right after could meet the old frame's rows or rays.
+     - medium
+     - The height is sampled at the start of frame, ``enable`` gates only
+       the start of a frame, and grid writes wait for ``busy`` to fall.
+     - lane part ``midframe``: both writes in mid-frame, a rejected grid
+       write, a frame discarded while disabled, then a new grid and a frame
+       against the model
+   * - DR-14
+     - After a COMMIT of one set, a part of the next set written before the
+       start of frame is loaded with it, so the frame runs on a mixture of
+       the two sets.
+     - medium
+     - A write to any shadowed register withdraws a pending commit, so the
+       active set stays in use until the new set is complete and committed.
+     - lane part ``withdrawn``, with ``commit_pending`` read after each
+       group of writes
+   * - DR-15
+     - With a height that is no multiple of ``STRIP_ROWS`` and rows
+       numbered within each frame, the last row of a flush shares its slot
+       with an open row of the next frame.
+     - high
+     - Rows are numbered across frames for the slot, and the next frame's
+       first pixel waits until the retire of row ``H - 1`` has started.
+     - lane part ``seams``: 12, 17 and 10 rows at the largest lag and at lag
+       0, blanking of ``VBLANK_MIN`` and the output at one beat in four, so
+       each frame starts during the previous flush
 
 The review also worked through and found sound the bank schedule (one write a
 slot, loop of 3 cycles and 4 across the retire slot, one forward register),

@@ -214,6 +214,12 @@ A footprint is dropped whole, and counted in ``dropped_footprints``, when
 ``0 <= cv <= H - 2``), or when either of its rows is outside the window. A
 depth-0 pixel makes no footprint and is not counted.
 
+``VOFF`` moves the footprints and not the window, which the depth row alone
+sets. A footprint with ``cv = d + VOFF`` stays inside the window for
+``-RETIRE_LAG <= VOFF <= STRIP_ROWS - 3 - RETIRE_LAG``, so larger offsets drop
+most footprints. Every row 0 to ``H - 1`` is still retired and sent, whatever
+the offset.
+
 Strip memory
 ============
 
@@ -349,7 +355,8 @@ retire of row ``H - 1`` has started.
 
 The source must leave a vertical blanking of at least
 ``VBLANK_MIN = 512 * (RETIRE_LAG + 1)`` ``clk`` cycles from the handshake of a
-frame's last pixel to the first pixel of the next frame. With that blanking,
+frame's last pixel to the first pixel of the next frame, with ``RETIRE_LAG``
+taken as it acts (at most ``STRIP_ROWS`` - 2). With that blanking,
 ``m_color_tready`` high at the top's output and all six lanes flushing at once,
 ``s_depth_tready`` is high within 16 cycles of the next frame's first pixel
 being presented. The bound holds because a flushed row costs each lane 160
@@ -439,8 +446,15 @@ from the written registers if ``commit_pending`` is set, and the load clears
 it. A frame therefore never starts on a half-written set: once software
 begins to write a new set, the active set stays in use until the new set has
 been written and committed.
-``FRAME_HEIGHT`` is sampled at the start of each frame, and ``CONTROL`` acts at
-once.
+``FRAME_HEIGHT`` is sampled at the start of each frame. A write inside a
+frame acts from the next frame, also when the new height is below the current
+row, so the frame under way ends at the height it started with.
+
+``CONTROL`` acts at once, but ``enable`` is looked at only when a pixel with
+TUSER would start a frame. A frame under way when ``enable`` is cleared
+therefore finishes and flushes, and a grid write is taken once ``busy`` has
+fallen. The next frame then uses only rays of the grid as written, none held
+from before the write.
 
 Status
 ------

@@ -376,6 +376,7 @@ class FrameResult:
     rows: list = field(default_factory=list)  # filled pixels per color row
     drops: dict = field(default_factory=dict)  # reason -> count
     footprints: int = 0  # tested footprints
+    window_edges: dict = field(default_factory=lambda: {"first": 0, "last": 0})  # window drops by edge
 
     def beats(self):
         result = []
@@ -440,11 +441,12 @@ class Lane:
                 self.commit_pending = False
 
     def write_grid(self, word, data):
-        if self.enabled:
+        # Inside a frame the lane is busy whatever the timing, but the end of a flush is not known here.
+        if self.enabled or self.in_frame:
             self.grid_rejected = True
             return
-        if self.busy:
-            raise TimingDependent("grid write while disabled but possibly still busy")
+        if self.flushing:
+            raise TimingDependent("grid write while disabled but possibly still flushing")
         if word < GRID_WORDS:
             self.grid[word] = data & ((1 << 63) - 1)
 
@@ -526,6 +528,8 @@ class Lane:
             return
         reason = drop_reason(item, self.frame.height, self.frame.lag, self.strip_rows)
         if reason:
+            if reason == "window":
+                self.frame.window_edges["first" if item.cv < row - self.frame.lag else "last"] += 1
             self.drop(reason)
             return
         self.frame.footprints += 1
@@ -685,16 +689,29 @@ def apply_entries(target, entries, phase):
                 target.write(entry.address, entry.data)
 
 
-def run_case(target, entries, frames):
+# Points of frame p - 1 at which the writes of phase p are applied
+AFTER_START = 0  # after the frame's first pixel
+MIDDLE = 1  # after the first half of the frame's pixels, and before its last
+SETTLED = 2  # after the frame's last pixel, once busy has fallen
+
+
+def run_case(target, entries, frames, points=None, observe=None):
     """Drive a Lane or Top through a case.
 
     frames[f] is the list of transfers of frame f (one list per lane for a Top).
-    Phase 0 entries go before frame 0, phase p entries after the first pixel
-    of frame p - 1. Returns the dropped_footprints count after frame 0 (lane only).
+    Phase 0 entries go before frame 0, phase p entries at points[p] of frame
+    p - 1 (AFTER_START when not given, the only point a Top takes). observe(p)
+    is called after the entries of phase p. Returns the dropped_footprints
+    count after frame 0 (lane only).
     """
+    points = points or {}
     if any(entry.phase > len(frames) for entry in entries):
         raise ValueError("an entry's phase has no frame to follow")
+    if isinstance(target, Top) and any(point != AFTER_START for point in points.values()):
+        raise ValueError("a top case applies its phases after the first pixel only")
     apply_entries(target, entries, 0)
+    if observe:
+        observe(0)
     dropped_first = None
     for index, frame in enumerate(frames):
         target.settle()
@@ -703,14 +720,22 @@ def run_case(target, entries, frames):
                 tuser, tlast, depth = transfers[0]
                 target.push(lane_index, depth, tuser, tlast)
             apply_entries(target, entries, index + 1)
+            if observe:
+                observe(index + 1)
             for lane_index, transfers in enumerate(frame):
                 for tuser, tlast, depth in transfers[1:]:
                     target.push(lane_index, depth, tuser, tlast)
         else:
-            tuser, tlast, depth = frame[0]
-            target.push(depth, tuser, tlast)
+            point = points.get(index + 1, AFTER_START)
+            split = {AFTER_START: 1, MIDDLE: len(frame) // 2, SETTLED: len(frame)}[point]
+            for tuser, tlast, depth in frame[:split]:
+                target.push(depth, tuser, tlast)
+            if point == SETTLED:
+                target.settle()
             apply_entries(target, entries, index + 1)
-            for tuser, tlast, depth in frame[1:]:
+            if observe:
+                observe(index + 1)
+            for tuser, tlast, depth in frame[split:]:
                 target.push(depth, tuser, tlast)
             if index == 0:
                 dropped_first = target.dropped

@@ -104,13 +104,17 @@ module d2c_lane_tb;
   );
 
   // CASE
+  // meta.hex: frames, pixels, beats, ring writes, height of frame 0, largest RETIRE_LAG in effect, dropped
+  // footprints, lane, STATUS[31:16], dropped after frame 0, point of each phase (two bits a phase) and
+  // commit_pending after each phase (a bit a phase).
   string test = "workload";
+  string part;
   string folder = "tests/cases";
   string case_name;
   int seed = 1;
   logic [31:0] meta [16];
   int frames;
-  int height;
+  int height;                           // of frame 0
   int node;
   int vblank;
 
@@ -121,21 +125,24 @@ module d2c_lane_tb;
     $readmemh({path, "meta.hex"}, meta);
     frames = int'(meta[0]);
     height = int'(meta[4]);
-    if (meta[9] == 32'hFFFF_FFFF || frames < 1 || frames > 16 || height < 2 || height > 480 || meta[7] > 5)
+    if (meta[11] == 32'hFFFF_FFFF || frames < 1 || frames > MAX_FRAMES || height < 2 || height > 480 || meta[7] > 5) begin
       fail($sformatf("%smeta.hex does not hold a lane case", path));
-    if (meta[1] != frames * height * ROW_PIXELS || meta[2] != frames * height * LANE_ROW_BEATS)
-      fail($sformatf("%smeta.hex: %0d pixels and %0d beats do not fit %0d frames of %0d rows", path, meta[1], meta[2], frames, height));
+      return;
+    end
     lane_id = meta[7][2:0];
     node = int'(meta[7]) + 1;
     vblank = 512 * (int'(meta[5]) + 1);
     ring.first_node = node;
     ring.last_node = node;
     ring.load({path, "config.hex"}, int'(meta[3]));
-    source.load({path, "pixels.hex"}, int'(meta[1]), height, int'(meta[7]));
+    source.load({path, "pixels.hex"}, int'(meta[1]), 0, int'(meta[7]));
+    if (source.frame_count != frames || source.frame_length(0) != height * ROW_PIXELS)
+      fail($sformatf("%spixels.hex holds %0d frames, the first of %0d pixels, where meta.hex gives %0d frames of which the first has %0d rows",
+                     path, source.frame_count, source.frame_length(0), frames, height));
     load_beats({path, "expect.hex"}, int'(meta[2]));
     if (ring.phases() > frames)
       fail($sformatf("%sconfig.hex has writes for %0d phases, but the case has %0d frames", path, ring.phases(), frames));
-    $display("case %s: lane %0d, %0d frames of %0d rows, %0d ring writes, RETIRE_LAG up to %0d, VBLANK_MIN %0d",
+    $display("case %s: lane %0d, %0d frames, the first of %0d rows, %0d ring writes, RETIRE_LAG up to %0d, VBLANK_MIN %0d",
              case_name, meta[7], frames, height, meta[3], meta[5], vblank);
   endtask
 
@@ -143,6 +150,8 @@ module d2c_lane_tb;
   logic [66:0] beats [MAX_BEATS];       // [66] marks an entry that the file did not fill
   int beat_count = 0;
   int beat_index = 0;
+  int beat_frames = 0;                  // frames whose last beat has come out
+  int overlapped_seams = 0;             // of those, frames whose next frame had started by then
   bit beats_barred = 0;                 // no beat may come out
   bit protocol_armed = 1;
   logic held_valid = 0;
@@ -164,7 +173,6 @@ module d2c_lane_tb;
 
   function automatic void take_beat(logic [65:0] got);
     logic [65:0] wanted;
-    int row_beats = height * LANE_ROW_BEATS;
     if (beats_barred) begin
       fail($sformatf("cycle %0d lane %0d: beat %016h came out while none may", cycle, lane_id, got[63:0]));
       return;
@@ -175,10 +183,15 @@ module d2c_lane_tb;
       return;
     end
     wanted = beats[beat_index][65:0];
+    if (beat_index + 1 == beat_count || beats[beat_index + 1][65]) begin
+      beat_frames++;
+      if (source.frames_started > beat_frames)
+        overlapped_seams++;
+    end
     if (got != wanted)
-      fail($sformatf("cycle %0d lane %0d beat %0d (frame %0d row %0d beat %0d): expected user %0d last %0d data %016h, got user %0d last %0d data %016h",
-                     cycle, lane_id, beat_index, beat_index / row_beats, beat_index % row_beats / LANE_ROW_BEATS,
-                     beat_index % LANE_ROW_BEATS, wanted[65], wanted[64], wanted[63:0], got[65], got[64], got[63:0]));
+      fail($sformatf("cycle %0d lane %0d beat %0d (row %0d of the stream, beat %0d): expected user %0d last %0d data %016h, got user %0d last %0d data %016h",
+                     cycle, lane_id, beat_index, beat_index / LANE_ROW_BEATS, beat_index % LANE_ROW_BEATS,
+                     wanted[65], wanted[64], wanted[63:0], got[65], got[64], got[63:0]));
     beat_index++;
   endfunction
 
@@ -186,6 +199,7 @@ module d2c_lane_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_THIRD = 1;
   localparam int READY_HOLD = 2;
+  localparam int READY_QUARTER = 3;
 
   int ready_mode = READY_HIGH;
   int unsigned ready_state = 1;
@@ -196,6 +210,8 @@ module d2c_lane_tb;
     case (ready_mode)
       READY_THIRD:
         return cycle % 3 == 0;
+      READY_QUARTER:
+        return cycle % 4 == 0;
       READY_HOLD:
         if (hold_from < 0 || cycle < hold_from)
           return 1;
@@ -341,10 +357,11 @@ module d2c_lane_tb;
       @(posedge clk);
   endtask
 
-  // Phase 0, then each frame's ring writes once the frame before has started.
+  // Phase 0, then each frame's ring writes at their point of the frame before.
   task automatic run_case(int disturb_frame);
     bit abandon = 0;
     ring.send_phase(0);
+    check_pending(0);
     frames_allowed = 1;
     for (int frame = 1; frame <= frames; frame++) begin
       wait_frame_started(frame - 1);
@@ -354,7 +371,7 @@ module d2c_lane_tb;
         return;
       if (frame < frames) begin
         if (frame < phases)
-          ring.send_phase(frame);
+          send_phase_at(frame);
         if (mid_status && frame == 1) begin
           wait_beats(height * LANE_ROW_BEATS);
           check_status("after frame 0", meta[9][15:0], 16'h0000, 16'h0004, 2'b00, 2'b11);
@@ -366,14 +383,58 @@ module d2c_lane_tb;
   endtask
 
   task automatic wait_mid_frame(int frame);
-    int pixels_per_frame = height * ROW_PIXELS;
-    while (source.index < frame * pixels_per_frame + pixels_per_frame / 2)
+    while (source.index < source.frame_begin[frame] + source.frame_length(frame) / 2)
       @(posedge clk);
+  endtask
+
+  // PHASE POINTS
+  localparam int AFTER_START = 0;       // after the first pixel of the frame before
+  localparam int MIDDLE = 1;            // from its middle, landing before its last pixel
+  localparam int SETTLED = 2;           // after its last pixel, once busy reads 0
+  localparam int STATUS_AGE = 220;      // ring cycles after which STATUS shows the core's state
+
+  task automatic send_phase_at(int phase);
+    int point = int'(meta[10] >> (2 * phase)) & 3;
+    if (point == MIDDLE)
+      wait_mid_frame(phase - 1);
+    else if (point == SETTLED)
+      wait_settled(phase - 1);
+    else if (point != AFTER_START)
+      fail($sformatf("phase %0d has point %0d, which the bench does not know", phase, point));
+    ring.send_phase(phase);
+    if (point == MIDDLE && source.frames_ended >= phase)
+      fail($sformatf("the writes of phase %0d were to land inside frame %0d, but its last pixel was taken first", phase, phase - 1));
+    check_pending(phase);
+  endtask
+
+  // A copy that still shows busy from inside the frame only delays the writes.
+  task automatic wait_settled(int frame);
+    logic [63:0] value;
+    longint start;
+    while (source.frames_ended <= frame)
+      @(posedge clk);
+    start = cycle;
+    do begin
+      status(value);
+      if (value[18])
+        ring.idle(20);
+    end while (value[18] && cycle - start < 20000);
+    if (value[18])
+      fail($sformatf("busy is still set %0d cycles after the last pixel of frame %0d", cycle - start, frame));
+  endtask
+
+  // Judged once STATUS_AGE has passed, so a copy from before the phase's last write cannot pass for the answer.
+  task automatic check_pending(int phase);
+    logic [63:0] value;
+    ring.idle(STATUS_AGE);
+    status(value);
+    if (value[17] != meta[11][phase])
+      fail($sformatf("commit_pending is %0d after the writes of phase %0d, expected %0d", value[17], phase, meta[11][phase]));
   endtask
 
   task automatic disturb(output bit abandon);
     abandon = 0;
-    case (test)
+    case (part)
       "ring_reset": ring_reset_episodes();
       "ring_frames": ring_frame_faults();
       "core_reset": begin
@@ -679,22 +740,32 @@ module d2c_lane_tb;
       beats[index] = {1'b0, lane_beats[index]};
     meta[6] = 32'(dropped);
     meta[8] = 32'h0;
+    meta[10] = 32'h0;
+    meta[11] = 32'h1;
     $display("case geometry: lane %0d, one frame of %0d rows, %0d ring writes, %0d footprints tested, %0d dropped",
              GEOMETRY_LANE, GEOMETRY_HEIGHT, ring.entry_count, tested, dropped);
   endtask
 
-  // MAIN
-  initial begin
-    int extra_blanking = 0;
-    int gap_percent = 0;
-    logic [15:0] flags;
+  // PARTS
+  // A run is one part or several joined by '+', each with its own case. Both domains are reset between parts,
+  // so each starts from the lane's defaults.
+  localparam int ROW_TIME = 80 * 17;    // cycles of a row at full input rate
 
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", folder));
-    $display("test %s, seed %0d", test, seed);
+  int gap_percent;
+  int gap_longest;
+  int extra_blanking;
 
-    case (test)
+  function automatic bit part_settings();
+    gap_percent = 0;
+    gap_longest = 6;
+    extra_blanking = 0;
+    mid_status = 0;
+    check_start = 0;
+    ready_mode = READY_HIGH;
+    hold_from = -1;
+    hold_cycles = 0;
+    overrun_flag = 0;
+    case (part)
       "workload": begin
         case_name = "workload";
         check_start = 1;
@@ -728,23 +799,58 @@ module d2c_lane_tb;
       "ring_reset": case_name = "basic";
       "ring_frames": case_name = "basic";
       "geometry": case_name = "";
-      default: begin
-        fail($sformatf("unknown test %s", test));
-        verdict();
-        $finish;
+      "window": case_name = "window";
+      "window_gaps": begin
+        case_name = "window";
+        gap_percent = 100;
+        gap_longest = 8;
       end
+      "withdrawn": case_name = "commit_withdrawn";
+      "voff": case_name = "voff";
+      "midframe": case_name = "midframe";
+      "seams": begin
+        case_name = "seams";
+        ready_mode = READY_QUARTER;
+      end
+      default: return 0;
     endcase
+    return 1;
+  endfunction
 
-    if (test == "geometry")
+  task automatic split_parts(string text, ref string parts [$]);
+    int from = 0;
+    for (int place = 0; place <= text.len(); place++)
+      if (place == text.len() || text.getc(place) == "+") begin
+        parts.push_back(text.substr(from, place - 1));
+        from = place + 1;
+      end
+  endtask
+
+  task automatic run_part(bit first);
+    logic [15:0] flags;
+
+    // Resets held while the case loads, since the lane's strap may change
+    if (!first) begin
+      ring.stop_tracking();
+      #0.3 rst_n = 0;
+      ring.hold_reset();
+      ring.start_tracking();
+    end
+    if (part == "geometry")
       make_geometry_case();
     else
       load_case();
-    if (errors > 0) begin
-      verdict();
-      $finish;
-    end
+    if (errors > 0)
+      return;
     phases = ring.phases();
-    source.configure(seed, gap_percent, 6, vblank, extra_blanking);
+    source.clear_counts();
+    source.configure(seed, gap_percent, gap_longest, vblank, extra_blanking);
+    beat_index = 0;
+    beat_frames = 0;
+    overlapped_seams = 0;
+    beats_barred = 0;
+    frames_allowed = 0;
+    depth_stop = 0;
     ready_state = first_state(seed, 9);
     ring.noise = first_state(seed, 10);
 
@@ -755,7 +861,7 @@ module d2c_lane_tb;
     #0.21 rst_n = 1;
     ring.idle(10);
 
-    if (test == "backpressure")
+    if (part == "backpressure")
       fork
         begin
           wait_mid_frame(0);
@@ -765,16 +871,16 @@ module d2c_lane_tb;
         end
       join_none
 
-    if (test == "core_reset") begin
+    if (part == "core_reset") begin
       run_case(frames - 1);
       run_case(-1);
     end else begin
       run_case(0);
     end
 
-    // End of run
+    // End of part
     flags = meta[8][15:0];
-    if (test == "ring_reset") begin
+    if (part == "ring_reset") begin
       // The writes released with ring_rst_n may meet a handshake still closing, so the ring flags are
       // judged only after a last ring reset alone, which clears them and leaves the core's fields.
       check_status("at the end", meta[6][15:0], flags, 16'hFFFF, 2'b00, 2'b00);
@@ -788,14 +894,14 @@ module d2c_lane_tb;
     end
     if (beat_index != beat_count)
       fail($sformatf("%0d beats came out, %0d expected", beat_index, beat_count));
-    if (test != "core_reset" && source.accepted != source.pixel_count)
+    if (part != "core_reset" && source.accepted != source.pixel_count)
       fail($sformatf("%0d pixels accepted, %0d in the case", source.accepted, source.pixel_count));
     if (check_start) begin
       $display("frame start: first pixel taken %0d cycles after it was presented", source.start_wait_max);
       if (source.start_wait_max > 16)
         fail($sformatf("s_depth_tready came %0d cycles after the first pixel of a frame was presented, over 16", source.start_wait_max));
     end
-    if (test == "backpressure") begin
+    if (part == "backpressure") begin
       $display("output hold: last pixel taken %0d cycles after ready fell, %0d taken after %0d cycles",
                hold_last_taken, hold_taken, HOLD_SETTLE);
       if (hold_offered == 0)
@@ -803,11 +909,46 @@ module d2c_lane_tb;
       if (hold_taken > 0)
         fail($sformatf("%0d pixels were taken from %0d cycles into a %0d-cycle output hold", hold_taken, HOLD_SETTLE, hold_cycles));
     end
-    if (test == "workload") begin
+    // With the output at one beat in four the flush outlasts VBLANK_MIN, so each new frame must start while the
+    // last row of the frame before is still on its way out.
+    if (part == "seams") begin
+      $display("seams: %0d of %0d frames had their last beat out after the next frame started", overlapped_seams, frames - 1);
+      if (overlapped_seams != frames - 1)
+        fail($sformatf("only %0d of %0d frame starts met a flush still running", overlapped_seams, frames - 1));
+    end
+    if (part == "window" || part == "window_gaps")
+      $display("row time: %0d to %0d cycles", source.row_cycles_min, source.row_cycles_max);
+    if (part == "window_gaps" && source.row_cycles_min < 2 * ROW_TIME)
+      fail($sformatf("the input gaps left a row time of %0d cycles, under twice the %0d of full rate",
+                     source.row_cycles_min, ROW_TIME));
+    if (part == "workload") begin
       $display("FIGURE row_cycles %0d", source.row_cycles_max);
       if (source.row_cycles_max > 1440)
         fail($sformatf("row_cycles %0d is over 1440", source.row_cycles_max));
     end
+  endtask
+
+  // MAIN
+  initial begin
+    string parts [$];
+
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", folder));
+    $display("test %s, seed %0d", test, seed);
+    split_parts(test, parts);
+
+    foreach (parts[index]) begin
+      part = parts[index];
+      if (!part_settings())
+        fail($sformatf("unknown part %s of test %s", part, test));
+      if (errors > 0)
+        break;
+      if (parts.size() > 1)
+        $display("part %s", part);
+      run_part(index == 0);
+    end
+
     report_ztest_loop();
     verdict();
     $finish;

@@ -2,6 +2,7 @@ package d2c_tb_pkg;
 
   // CASE SIZES
   localparam int MAX_PIXELS = 262144;   // pixels of one lane over a whole case
+  localparam int MAX_FRAMES = 16;       // frames of one case
   localparam int MAX_BEATS = 65536;     // expected beats of one lane
   localparam int MAX_CONFIG = 4096;     // ring writes of a case
   localparam int MAX_MACROS = 64;       // strip macros seen by the access log

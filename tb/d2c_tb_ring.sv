@@ -291,9 +291,13 @@ module d2c_tb_ring (
   // RESET
   // Edges of ring_rst_n fall between ring_clk edges, since the pin is asynchronous.
   task automatic reset_pulse(int cycles);
-    #1.3 ring_rst_n = 0;
+    hold_reset();
     idle(cycles);
     #2.4 ring_rst_n = 1;
+  endtask
+
+  task automatic hold_reset();
+    #1.3 ring_rst_n = 0;
   endtask
 
   // Drives a frame and pulls ring_rst_n low after word cut_after, then holds it low for twelve cycles with

@@ -18,15 +18,16 @@ module d2c_tb_source (
   // PIXELS
   logic [19:0] pixels [MAX_PIXELS];     // [19:18] mark an entry that the file did not fill
   int pixel_count = 0;
-  int frame_pixels = ROW_PIXELS;
   int lane = 0;
+  int frame_count = 0;
+  int frame_begin [MAX_FRAMES + 1];     // first pixel of each frame, then pixel_count
 
+  // Frames of one height, or with height 0 frames that begin at each pixel with TUSER
   task automatic load(string path, int count, int height, int lane_number);
     for (int index = 0; index < MAX_PIXELS; index++)
       pixels[index] = 20'hC0000;
     $readmemh(path, pixels);
     pixel_count = count;
-    frame_pixels = height * ROW_PIXELS;
     lane = lane_number;
     if (count <= 0 || count >= MAX_PIXELS)
       fail($sformatf("%s: %0d pixels do not fit", path, count));
@@ -34,18 +35,56 @@ module d2c_tb_source (
       fail($sformatf("%s holds fewer than the %0d pixels of its case", path, count));
     else if (pixels[count][19:18] == 0)
       fail($sformatf("%s holds more than the %0d pixels of its case", path, count));
-    if (height < 2 || count % frame_pixels != 0)
-      fail($sformatf("%s: %0d pixels are no whole number of %0d-row frames", path, count, height));
+    if (height == 0)
+      frames_from_user();
+    else
+      even_frames(height);
   endtask
 
   // Pixels that the bench makes itself go straight into the table.
   task automatic make(int count, int height, int lane_number);
     pixel_count = count;
-    frame_pixels = height * ROW_PIXELS;
     lane = lane_number;
-    if (count <= 0 || count >= MAX_PIXELS || height < 2 || count % frame_pixels != 0)
-      fail($sformatf("%0d made pixels are no whole number of %0d-row frames that fit", count, height));
+    if (count <= 0 || count >= MAX_PIXELS)
+      fail($sformatf("%0d made pixels do not fit", count));
+    even_frames(height);
   endtask
+
+  function automatic void even_frames(int height);
+    int frame_pixels = height * ROW_PIXELS;
+    frame_count = 0;
+    if (height < 2 || pixel_count % frame_pixels != 0 || pixel_count / frame_pixels > MAX_FRAMES) begin
+      fail($sformatf("%0d pixels are no whole number of %0d-row frames, %0d at most", pixel_count, height, MAX_FRAMES));
+      return;
+    end
+    frame_count = pixel_count / frame_pixels;
+    for (int number = 0; number <= frame_count; number++)
+      frame_begin[number] = number * frame_pixels;
+  endfunction
+
+  // Every frame must be whole rows, so a case file with TUSER in the wrong place fails here.
+  function automatic void frames_from_user();
+    frame_count = 0;
+    for (int index = 0; index < pixel_count; index++)
+      if (pixels[index][17]) begin
+        if (frame_count == MAX_FRAMES) begin
+          fail($sformatf("more than %0d frames in %0d pixels", MAX_FRAMES, pixel_count));
+          return;
+        end
+        frame_begin[frame_count] = index;
+        frame_count++;
+      end
+    frame_begin[frame_count] = pixel_count;
+    if (frame_count == 0 || frame_begin[0] != 0)
+      fail("the first pixel of the case has no TUSER");
+    for (int number = 0; number < frame_count; number++)
+      if (frame_length(number) < 2 * ROW_PIXELS || frame_length(number) % ROW_PIXELS != 0)
+        fail($sformatf("frame %0d has %0d pixels, no whole number of rows", number, frame_length(number)));
+  endfunction
+
+  function automatic int frame_length(int number);
+    return frame_begin[number + 1] - frame_begin[number];
+  endfunction
 
   function automatic void set_pixel(int index, logic [17:0] word);
     pixels[index] = {2'b00, word};
@@ -68,6 +107,7 @@ module d2c_tb_source (
 
   // PROGRESS
   int index = 0;                        // next pixel of the case
+  int frame = 0;                        // frame of the next pixel
   int accepted = 0;
   int frames_started = 0;
   int frames_ended = 0;
@@ -83,6 +123,7 @@ module d2c_tb_source (
   // FIGURES
   longint row_end = 0;                  // handshake of the last row end
   int row_cycles_max = 0;
+  int row_cycles_min = 0;               // 0 until a row time is seen
   int start_wait_max = 0;               // first pixel of a frame, presented to handshake
   int start_stall_max = 0;              // longest stall within the first four pixels of a frame
   int stall_run = 0;
@@ -95,9 +136,22 @@ module d2c_tb_source (
 
   task automatic restart();
     index = 0;
+    frame = 0;
     frames_started = 0;
     frames_ended = 0;
     gap_left = 0;
+  endtask
+
+  // For a new case in the same run
+  task automatic clear_counts();
+    restart();
+    accepted = 0;
+    injected_accepted = 0;
+    blank_until = 0;
+    row_cycles_max = 0;
+    row_cycles_min = 0;
+    start_wait_max = 0;
+    start_stall_max = 0;
   endtask
 
   task automatic inject(logic [17:0] word);
@@ -127,19 +181,24 @@ module d2c_tb_source (
         injected_accepted++;
         injected = 0;
       end else begin
-        offset = index % frame_pixels;
+        offset = index - frame_begin[frame];
         if (offset == 0) begin
           frames_started++;
           if (frames_started > 1 && cycle - presented_at > start_wait_max)
             start_wait_max = int'(cycle - presented_at);
         end
         if (offset % ROW_PIXELS == ROW_PIXELS - 1) begin
-          if (offset >= 2 * ROW_PIXELS - 1 && cycle - row_end > row_cycles_max)
-            row_cycles_max = int'(cycle - row_end);
+          if (offset >= 2 * ROW_PIXELS - 1) begin
+            if (cycle - row_end > row_cycles_max)
+              row_cycles_max = int'(cycle - row_end);
+            if (row_cycles_min == 0 || cycle - row_end < row_cycles_min)
+              row_cycles_min = int'(cycle - row_end);
+          end
           row_end = cycle;
         end
-        if (offset == frame_pixels - 1) begin
+        if (index == frame_begin[frame + 1] - 1) begin
           frames_ended++;
+          frame++;
           blank_until = cycle + vblank + (extra_blanking > 0 ? int'(next_random(state) % extra_blanking) : 0);
         end
         last_handshake = cycle;
@@ -150,7 +209,7 @@ module d2c_tb_source (
     end
 
     // STALLS AT THE START OF A FRAME
-    if (valid && !ready && !injected && index >= frame_pixels && index % frame_pixels < 4) begin
+    if (valid && !ready && !injected && frame > 0 && index - frame_begin[frame] < 4) begin
       stall_run++;
       if (stall_run > start_stall_max)
         start_stall_max = stall_run;
@@ -169,8 +228,8 @@ module d2c_tb_source (
         last <= inject_word[16];
         user <= inject_word[17];
       end else if (!stop && index < pixel_count) begin
-        first = index % frame_pixels == 0;
-        if (first && (index / frame_pixels >= frames_allowed || cycle < blank_until)) begin
+        first = index == frame_begin[frame];
+        if (first && (frame >= frames_allowed || cycle < blank_until)) begin
           present = 0;
         end else if (gap_left > 0) begin
           gap_left--;

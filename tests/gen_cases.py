@@ -4,6 +4,7 @@ import filecmp
 import random
 import sys
 import tempfile
+from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -17,6 +18,8 @@ from model import (  # noqa: E402
     GRID_COLUMNS,
     INTRINSICS,
     MERGE_CONTROL,
+    MIDDLE,
+    SETTLED,
     TRANSLATION,
     WIDTH,
     WINDOW,
@@ -92,6 +95,12 @@ def office_scene(height, frame, rng, dropout, objects, shadow=6):
     return render(layers, height, rng, dropout, shadow=shadow)
 
 
+def scattered_depths(height, rng, near, far, dropout=0.05):
+    """Independent depths spread evenly in disparity, so footprints reach many rows around their own."""
+    return [[0 if rng.random() < dropout else round(1 / rng.uniform(1 / far, 1 / near)) for _ in range(WIDTH)]
+            for _ in range(height)]
+
+
 def stress_scene(height, frame, rng):
     """Near regions behind the shifted camera, far edges off the image and long dropout runs."""
     layers = [
@@ -161,6 +170,15 @@ def color_camera(height, **changes):
 
 
 # LANE CASES
+@dataclass
+class LaneCase:
+    lane_id: int
+    entries: list
+    frames: list  # depth rows of each frame presented
+    points: dict = field(default_factory=dict)  # phase -> point of the frame before
+    discarded: int = 0  # frames presented while the lane is disabled
+
+
 def case_basic():
     lane_id, height, lag = 2, 12, 2
     rng = random.Random(1201)
@@ -168,7 +186,7 @@ def case_basic():
     entries = lane_setup(node, depth_camera(height, (0.02, 0.6, 0.1)), color_camera(height), height, lag)
     entries += start_entries([node])
     frames = [office_scene(height, frame, rng, 0.045, objects=6) for frame in range(2)]
-    return lane_id, entries, frames
+    return LaneCase(lane_id, entries, frames)
 
 
 def case_workload():
@@ -179,7 +197,7 @@ def case_workload():
     entries = lane_setup(node, depth_camera(height, (-0.04, 0.4, -0.15)), camera, height, lag, grid_rows=2)
     entries += start_entries([node])
     frames = [office_scene(height, frame, rng, 0.008, objects=12, shadow=0) for frame in range(3)]
-    return lane_id, entries, frames
+    return LaneCase(lane_id, entries, frames)
 
 
 def case_stress():
@@ -190,7 +208,7 @@ def case_stress():
     entries = lane_setup(node, depth_camera(height, (0.0, 0.5, 0.5)), camera, height, lag, voff=-1, grid_rows=2)
     entries += start_entries([node])
     frames = [stress_scene(height, frame, rng) for frame in range(2)]
-    return lane_id, entries, frames
+    return LaneCase(lane_id, entries, frames)
 
 
 def case_commit():
@@ -207,7 +225,7 @@ def case_commit():
     entries += coefficient_entries(node, b_coefficients, 2, (DISTORTION, TRANSLATION, WINDOW))
     entries.append(ConfigEntry(2, node, False, COMMIT, 0))
     frames = [office_scene(height, frame, rng, 0.03, objects=5) for frame in range(3)]
-    return lane_id, entries, frames
+    return LaneCase(lane_id, entries, frames)
 
 
 def case_grid_enabled():
@@ -219,7 +237,104 @@ def case_grid_enabled():
     entries += start_entries([node])
     entries += grid_entries(node, depth_camera(height, (0.3, -1.5, 1.0)), grid_rows=2, phase=1)
     frames = [office_scene(height, frame, rng, 0.03, objects=5) for frame in range(2)]
-    return lane_id, entries, frames
+    return LaneCase(lane_id, entries, frames)
+
+
+# One frame whose footprints cross both edges of the window, run by the bench at full rate and with long gaps.
+def case_window():
+    lane_id, height, lag = 3, 12, 3
+    rng = random.Random(1205)
+    node = lane_id + 1
+    camera = color_camera(height, ty=10.0)
+    entries = lane_setup(node, depth_camera(height, (0.0, 0.3, 0.1)), camera, height, lag, voff=-5, grid_rows=2)
+    entries += start_entries([node])
+    return LaneCase(lane_id, entries, [scattered_depths(height, rng, 400, 6000)])
+
+
+# VOFF of -6 and +6 with the lag that keeps them inside the window, then the register's extremes. With cy moved
+# down by 128 rows, -128 brings the image back.
+def case_voff():
+    lane_id, height = 2, 16
+    rng = random.Random(1606)
+    node = lane_id + 1
+    sets = [
+        color_camera(height, ty=6.0).coefficients(6, -6),
+        color_camera(height, ty=-6.0).coefficients(0, 6),
+        color_camera(height, cy=height / 2 + 128).coefficients(3, -128),
+        color_camera(height, cy=0.0).coefficients(3, 127),
+    ]
+    entries = grid_entries(node, depth_camera(height, (0.02, -0.2, 0.1)), grid_rows=2)
+    entries.append(ConfigEntry(0, node, False, FRAME_HEIGHT, height))
+    entries += coefficient_entries(node, sets[0], 0)
+    entries += start_entries([node])
+    for phase, coefficients in enumerate(sets[1:], 1):
+        entries += coefficient_entries(node, coefficients, phase)
+        entries.append(ConfigEntry(phase, node, False, COMMIT, 0))
+    frames = [scattered_depths(height, rng, 450, 6000) for _ in sets]
+    return LaneCase(lane_id, entries, frames)
+
+
+# FRAME_HEIGHT lowered below the current row in the middle of frame 0, and the lane disabled in the middle of
+# frame 1 with a grid write that is rejected. Frame 2 comes while disabled and is discarded. Once idle, a new grid
+# and the enable are written, and frame 3 must show only the new grid.
+def case_midframe():
+    lane_id, first_height, height = 4, 12, 4
+    rng = random.Random(1207)
+    node = lane_id + 1
+    entries = lane_setup(node, depth_camera(height, (0.0, 0.3, -0.2)), color_camera(height), first_height, 2,
+                         grid_rows=2)
+    entries += start_entries([node])
+    entries.append(ConfigEntry(1, node, False, FRAME_HEIGHT, height))
+    entries.append(ConfigEntry(2, node, False, CONTROL, 0))
+    entries.append(ConfigEntry(2, node, True, 0, 0))
+    entries += grid_entries(node, depth_camera(height, (0.15, -0.5, 0.6)), grid_rows=2, phase=3)
+    entries.append(ConfigEntry(3, node, False, CONTROL, 1))
+    heights = (first_height, height, height, height)
+    frames = [office_scene(rows, frame, rng, 0.03, objects=5) for frame, rows in enumerate(heights)]
+    return LaneCase(lane_id, entries, frames, {1: MIDDLE, 2: MIDDLE, 3: SETTLED}, discarded=1)
+
+
+# A commit of a second set A2, then part of set B before the next start of frame: frame 1 keeps set A. The rest of B
+# and a commit follow, and frame 2 uses B.
+def case_commit_withdrawn():
+    lane_id, height = 1, 8
+    rng = random.Random(808)
+    node = lane_id + 1
+    set_a = color_camera(height)
+    set_a2 = color_camera(height, fx=610.0, fy=606.0, cy=height / 2 - 1, k1=0.12, tx=30.0, ty=-2.0)
+    set_b = color_camera(height, fx=590.0, fy=592.0, cx=318.0, cy=height / 2 + 1, k1=-0.05, k2=0.02,
+                         p1=-0.001, p2=0.0012, tx=-20.0, ty=1.5, tz=8.0)
+    entries = lane_setup(node, depth_camera(height, (0.02, -0.3, 0.1)), set_a, height, 2, grid_rows=2)
+    entries += start_entries([node])
+    entries += coefficient_entries(node, set_a2.coefficients(4, -1), 1)
+    entries.append(ConfigEntry(1, node, False, COMMIT, 0))
+    b_coefficients = set_b.coefficients(3, 1)
+    entries += coefficient_entries(node, b_coefficients, 1, (INTRINSICS,))
+    entries += coefficient_entries(node, b_coefficients, 2, (DISTORTION, TRANSLATION, WINDOW))
+    entries.append(ConfigEntry(2, node, False, COMMIT, 0))
+    frames = [office_scene(height, frame, rng, 0.03, objects=5) for frame in range(3)]
+    return LaneCase(lane_id, entries, frames)
+
+
+# Heights that are no multiple of STRIP_ROWS, so each new frame starts on another slot. Frames 0 and 1 run at the
+# largest RETIRE_LAG, so seven rows flush after each. Frame 1 has 17 rows and frame 2 a RETIRE_LAG of 0, so frame 2's
+# depth row 0 writes color row 0 while row 16 may still retire, the two rows eight apart. The bench sends the frames
+# with the smallest blanking while the output drains slowly.
+def case_seams():
+    lane_id = 5
+    heights = (12, 17, 10)
+    rng = random.Random(1208)
+    node = lane_id + 1
+    upward = color_camera(12, cy=6.0, ty=-4.0)
+    downward = color_camera(12, cy=6.0, ty=4.0)
+    entries = lane_setup(node, depth_camera(12, (0.02, 0.4, -0.1)), upward, heights[0], 15, grid_rows=2)
+    entries += start_entries([node])
+    entries.append(ConfigEntry(1, node, False, FRAME_HEIGHT, heights[1]))
+    entries.append(ConfigEntry(2, node, False, FRAME_HEIGHT, heights[2]))
+    entries += coefficient_entries(node, downward.coefficients(0, 0), 2)
+    entries.append(ConfigEntry(2, node, False, COMMIT, 0))
+    frames = [scattered_depths(rows, rng, 450, 6000) for rows in heights]
+    return LaneCase(lane_id, entries, frames)
 
 
 LANE_CASES = {
@@ -228,7 +343,34 @@ LANE_CASES = {
     "stress": case_stress,
     "commit": case_commit,
     "grid_enabled": case_grid_enabled,
+    "window": case_window,
+    "voff": case_voff,
+    "midframe": case_midframe,
+    "commit_withdrawn": case_commit_withdrawn,
+    "seams": case_seams,
 }
+
+
+# Properties that a case was made for, so that a change of scene or camera cannot quietly lose them
+def check_purpose(name, frames):
+    def need(condition, text):
+        if not condition:
+            raise RuntimeError(f"{name}: {text}")
+
+    if name == "window":
+        need(all(frames[0].window_edges[edge] >= 100 for edge in ("first", "last")),
+             f"too few drops at the window's edges {frames[0].window_edges}")
+    elif name == "voff":
+        need([frame.coefficients.voff for frame in frames] == [-6, 6, -128, 127], "VOFF sequence")
+        need(all(frame.footprints >= 1000 for frame in frames[:3]), "too few footprints inside the image")
+        need(frames[3].footprints == 0, "VOFF 127 left footprints in the image")
+    elif name == "midframe":
+        need([frame.height for frame in frames] == [12, 4, 4], "heights")
+    elif name == "seams":
+        need([(frame.height, frame.lag) for frame in frames] == [(12, 6), (17, 6), (10, 0)], "heights and lags")
+        for frame in frames:
+            need(all(sum(map(bool, frame.rows[row])) >= 40 for row in (0, 1, frame.height - 1)),
+                 "first or last rows nearly empty")
 
 
 # TOP CASES
@@ -279,26 +421,44 @@ def beat_words(beats, width):
     return [(tuser << (width + 1)) | (tlast << width) | data for tuser, tlast, data in beats]
 
 
+# RETIRE_LAG as it acts, which sets VBLANK_MIN
 def largest_lag(frames):
-    return max(frame.coefficients.retire_lag for frame in frames)
+    return max(frame.lag for frame in frames)
+
+
+def point_word(points):
+    word = 0
+    for phase, point in points.items():
+        word |= point << (2 * phase)
+    return word
 
 
 def write_lane_case(directory, name, strip_rows):
-    lane_id, entries, depth_frames = LANE_CASES[name]()
-    frames = [frame_pixels(depths) for depths in depth_frames]
-    lane = Lane(lane_id, strip_rows)
-    dropped_first = run_case(lane, entries, frames)
-    heights = {frame.height for frame in lane.frames}
-    if len(lane.frames) != len(frames) or len(heights) != 1:
-        raise RuntimeError(f"{name}: frames taken {len(lane.frames)} of {len(frames)}, heights {heights}")
+    case = LANE_CASES[name]()
+    frames = [frame_pixels(depths) for depths in case.frames]
+    lane = Lane(case.lane_id, strip_rows)
+    pending = 0
+
+    def observe(phase):
+        nonlocal pending
+        pending |= int(lane.commit_pending) << phase
+
+    dropped_first = run_case(lane, case.entries, frames, case.points, observe)
+    if len(lane.frames) != len(frames) - case.discarded:
+        raise RuntimeError(f"{name}: frames taken {len(lane.frames)} of {len(frames)}, {case.discarded} to discard")
+    if any(len(frame.rows) != frame.height for frame in lane.frames):
+        raise RuntimeError(f"{name}: a frame was not retired whole")
+    check_purpose(name, lane.frames)
     status = lane.status()
     if status >> 17 & 0b11:
         raise RuntimeError(f"{name}: commit_pending or busy left at the end")
 
     transfers = [transfer for frame in frames for transfer in frame]
     beats = lane.beats()
-    meta = [len(frames), len(transfers), len(beats), len(entries), heights.pop(), largest_lag(lane.frames),
-            lane.dropped, lane_id, status >> 16, dropped_first]
+    meta = [len(frames), len(transfers), len(beats), len(case.entries), len(case.frames[0]),
+            largest_lag(lane.frames), lane.dropped, case.lane_id, status >> 16, dropped_first,
+            point_word(case.points), pending]
+    entries = case.entries
     directory.mkdir(parents=True, exist_ok=True)
     write_hex(directory / "meta.hex", meta, 8)
     write_hex(directory / "config.hex", [entry.encode() for entry in entries], 21)

@@ -8,6 +8,8 @@ from model import (
     EMPTY,
     FRAME_HEIGHT,
     INTRINSICS,
+    MIDDLE,
+    SETTLED,
     STATUS,
     WINDOW,
     ColorCamera,
@@ -247,11 +249,58 @@ def test_grid_write_rules():
     lane.write_grid(3, 12345)
     assert lane.grid[3] == 12345
 
+    # Disabled inside a frame: rejected, since the lane is busy at any timing. After the frame's last pixel
+    # the end of the flush is unknown to the model, and once settled the write is taken.
+    lane.write(STATUS, 0)
     lane.write(CONTROL, 1)
     lane.push(0, 1, 0)
     lane.write(CONTROL, 0)
+    lane.write_grid(3, 1)
+    assert lane.grid[3] == 12345
+    assert lane.status() >> 16 & 0b101 == 0b101
+
+    for tuser, tlast, depth in frame_pixels([[0] * 640] * 2)[1:]:
+        lane.push(depth, tuser, tlast)
+    assert lane.frames[-1].height == 2
     with pytest.raises(TimingDependent):
         lane.write_grid(3, 1)
+    lane.settle()
+    lane.write_grid(3, 1)
+    assert lane.grid[3] == 1
+
+
+def test_writes_inside_a_frame():
+    # A lower height from the middle of frame 0 acts from frame 1, and the lane disabled in the middle of frame 1
+    # still finishes it. Frame 2 comes while disabled and is discarded, and the grid written once settled is used.
+    lane = configured_lane(6, 2)
+    node = lane.lane_id + 1
+    new_grid = DepthCamera(cy=1, angles=(0.2, -0.6, 0.5)).grid()
+    entries = [ConfigEntry(1, node, False, FRAME_HEIGHT, 2),
+               ConfigEntry(2, node, False, CONTROL, 0), ConfigEntry(2, node, True, 0, 0)]
+    entries += [ConfigEntry(3, node, True, index, word) for index, word in enumerate(new_grid[:34])]
+    entries.append(ConfigEntry(3, node, False, CONTROL, 1))
+    rng = random.Random(7)
+    frames = [frame_pixels(random_depths(rows, rng)) for rows in (6, 2, 2, 2)]
+    pending = {}
+    run_case(lane, entries, frames, {1: MIDDLE, 2: MIDDLE, 3: SETTLED},
+             lambda phase: pending.setdefault(phase, lane.commit_pending))
+    assert [frame.height for frame in lane.frames] == [6, 2, 2]
+    assert lane.grid[:34] == new_grid[:34]
+    assert lane.status() >> 16 & 1
+    assert pending == {0: True, 1: False, 2: False, 3: False, 4: False}
+
+    fresh = configured_lane(6, 2)
+    fresh.write(FRAME_HEIGHT, 2)
+    for index, word in enumerate(new_grid[:34]):
+        fresh.grid[index] = word
+    for tuser, tlast, depth in frames[3]:
+        fresh.push(depth, tuser, tlast)
+    assert lane.frames[2].rows == fresh.frames[0].rows
+
+
+def test_points_are_lane_only():
+    with pytest.raises(ValueError):
+        run_case(Top(), [], [[frame_pixels([[0] * 640] * 2)] * 6], {1: MIDDLE})
 
 
 def test_dropped_saturates():
