@@ -124,6 +124,20 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - n/a
      - 7.9%
      - 007-lane-clock-tree
+   * - 008
+     - 5bf331c
+     - lane
+     - global route and repair
+     - +0.4
+     - 0.0
+     - +15.0 (FF)
+     - 0
+     - not run
+     - n/a
+     - 57,187 after the tree
+     - 55.7% placed
+     - 8.0%
+     - 008-lane-regrouped-chains
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``.
