@@ -92,3 +92,169 @@ exist, the lane's check stopped the stage.
     check_placed: d2c_lane.shift.sdc is missing
     check_placed: d2c_lane.func.sdc: [WARNING STA-0366] port 'no_such_port' not found.
     [ERROR FLW-0941] placed design fails 5 checks, see 3_3_check_placed.rpt
+
+Scan shift
+==========
+
+``scripts/scan_shift.py`` simulates a level's final netlist in Verilator with
+``tb/scan_shift_tb.sv``. The bench holds ``scan_en`` and ``test_mode`` high
+and both resets inactive. Chains 0 to 7 are shifted on ``clk`` while
+``ring_clk`` stands still, then chain 8 on ``ring_clk`` while ``clk`` stands
+still, so a register on the wrong clock breaks its chain. A random pattern
+enters every ``scan_in`` and must leave its ``scan_out`` after exactly the
+chain's length, for at least 512 bits. The lengths come from the chain lists.
+At the top, chain k holds the top's own segment and then six copies of the
+lane's chain k. Every SDFH stage inverts, so an odd length inverts the
+pattern.
+
+The combinational cells are the kit's models. Verilator updates the kit's
+register primitives at once, so a register late in the zero-delay clock tree
+took its neighbour's new value and every chain of the lane failed. The scan
+check therefore uses two-state registers with nonblocking updates, written by
+``scripts/cell_models.py`` under the kit's cell names.
+
+It passed on the lane's clock-tree database of run 007 with that run's chain
+list, and on the placed top with its own segment and that lane in every slot.
+It failed with a chain list whose chain 3 lost one register, with the top's
+chain list against a top netlist written before its segment was stitched, and
+without a final netlist.
+
+::
+
+    scan_shift: PASS: d2c_lane: 9 chains, 8121 registers, longest 999, 512 bits or more through each, 92 s
+    scan_shift: PASS: d2c_top: 9 chains, 53501 registers, longest 6581, 512 bits or more through each, 753 s
+
+    scan_shift_tb: chain 3 on clk: 998 stages, 513 bits checked, 261 errors
+    scan_shift: FAIL: d2c_lane: 1 of 9 chains fail, see .../simulation.log
+    scan_shift_tb: chain 8 on ring_clk: 890 stages, 512 bits checked, 253 errors
+    scan_shift: FAIL: d2c_top: 9 of 9 chains fail, see .../simulation.log
+    scan_shift: FAIL: d2c_lane: build/signoff/d2c_lane/layout/final.v is missing or empty
+
+Four-state reset
+================
+
+``scripts/four_state.py`` simulates a level's synthesized netlist in Icarus
+with ``tb/four_state_tb.sv`` and the kit's models, whose registers start
+unknown. Both resets are held low for 16 ``ring_clk`` cycles (160 ``clk``
+cycles) with every input known: data zero, ``m_color_tready`` high and scan
+off. Both are then released together, and the control outputs are sampled on
+every falling edge of ``clk`` for 320 cycles. The control outputs are every
+``tvalid``, ``tready``, ``tuser`` and ``tlast``, ``m_color_tid`` and
+``ring_out_valid``.
+
+Two changes to the models are needed. Each register and latch output of the
+kit's models gets 20 ps, for the same zero-delay race as above. The SRAM model
+is simulated without the block that logs its accesses for the functional
+bench, because Icarus cannot parse a package function called as a statement.
+
+The check fails at both levels on the synthesized netlists of the current
+flow. ``m_color_tuser`` and ``m_color_tlast`` travel with the data through the
+color skid's data register, which has no reset, and at the top the output
+merge's data register also carries ``m_color_tid``. Every ``tvalid``,
+``tready`` and ``ring_out_valid`` is known from the first cycle after release.
+
+::
+
+    four_state_tb: m_color_tlast unknown in 320 of 320 cycles
+    four_state_tb: m_color_tuser unknown in 320 of 320 cycles
+    four_state: FAIL: d2c_lane: 5 control outputs over 320 clk cycles after release, 640 unknown samples; m_color_tlast is x at clk cycle 1 after release
+
+    four_state_tb: m_color_tid[0] unknown in 320 of 320 cycles
+    four_state: FAIL: d2c_top: 13 control outputs over 320 clk cycles after release, 1600 unknown samples; m_color_tlast is x at clk cycle 1 after release
+
+Flat timing and clock arrival
+=============================
+
+``scripts/flat_timing.py`` runs ``scripts/flat_timing.tcl`` in ``sta``, one
+session for each mode at SS and at FF. Each session reads the lane's and the
+top's final netlists from their sign-off runs, links ``d2c_top``, reads the
+top's SPEF and the lane's SPEF once for each of ``u_lane0`` to ``u_lane5``
+with ``-path``, and then the top's SDC of that mode with propagated clocks. It
+reports setup WNS and TNS and the worst hold, and fails on any negative slack.
+
+Each level's SPEF stops at the lane's pins, and ``sta`` does not join the two
+networks of a net that crosses them. Such a net is timed with the driver's
+network alone, so the wire between the lane pin and the first cell on the
+other side is left out. The session counts these nets and lets them pass. A
+driver that has loads and a net within one level must be annotated, or the
+session fails.
+
+The func sessions also write the clock arrival at every register clock pin,
+the top's and every lane's, and ``scripts/clock_skew.py`` reads them. The
+SRAM clock pins are written too but are not counted. For each clock and corner
+it prints the lowest and highest arrival, the skew between them, the latency
+and the mean of each part. The lanes' port budgets count from the lane's own
+mean arrival and the top's from the top's, and across the boundary the
+constraints keep only the 30 ps of setup uncertainty for a difference between
+the two. The check therefore fails when a lane's mean arrival lies more than
+30 ps from the mean of the top's own registers.
+
+No routed database or extracted SPEF existed yet. We ran both scripts on the
+placed top of the current flow, before its clock tree, with the lane's
+clock-tree database of run 007 in every slot and parasitics estimated from
+placement, so every figure below is an estimate. The unbuffered top clock
+gave negative slack and lanes far from the top's mean, and both checks failed
+as they should. With the lane's SPEF given as the top's, 2,415 loaded top
+nets had no parasitics and the session stopped. Without a sign-off run, the
+missing SPEF failed every session.
+
+::
+
+    flat_timing: func  SS: setup WNS  -2118.7 ps, TNS -1130441.8 ps, worst hold -2389.0 ps; drivers unannotated 3846 (no load 3846, at a lane pin 0, missing 0), partial 746
+    flat_timing: shift SS: setup WNS    557.4 ps, TNS        0.0 ps, worst hold -1281.9 ps; drivers unannotated 3846 (no load 3846, at a lane pin 0, missing 0), partial 746
+    flat_timing: FAIL: d2c_top flat: func SS: setup WNS -2118.7 ps; func SS: worst hold -2389.0 ps; shift SS: worst hold -1281.9 ps (12 min)
+
+    clock_skew: SS clk     : 52611 registers, arrival 853.4 to 3086.9 ps, skew 2233.4 ps, latency 3086.9 ps, mean 1373.1 ps
+    clock_skew: SS clk        top        4695 registers,   853.4 to  3086.9 ps, mean  2768.8 ps,    +0.0 ps from the top's
+    clock_skew: SS clk        u_lane0    7986 registers,  1152.9 to  1295.2 ps, mean  1236.3 ps, -1532.5 ps from the top's
+    clock_skew: FAIL: d2c_top flat: SS clk: u_lane0 mean arrival is -1532.5 ps from the top's; ...
+
+    flat_timing: ANNOTATION SS func unannotated 6359 (no load 3944, at a lane pin 0, missing 2415), partial 13204
+    flat_timing: ERROR: 2415 loaded nets without parasitics, first _13251_/Y
+
+Every lane showed the same arrivals to a tenth of a picosecond, although the
+lanes stand at different points of the unbuffered top clock net. This is the
+boundary limit above: the wire from the top's driver to each lane pin is left
+out, so lane arrivals in this check are early by that wire's delay.
+
+Utilization and final netlists
+==============================
+
+``scripts/utilization.tcl`` reads a level's final database in OpenROAD and
+divides the area of the standard cells, taps and ties included, and of the
+macros by their outline, by the core area. Filler and decap cells are left
+out. The lane starts at about 56% of its core and gains its scan, clock tree
+and repair cells after that, so it must lie between 50% and 62%. The
+requirements give the top no figure, so its line gives the figure and passes.
+The same targets run ``flow/scripts/vt_share.py`` with the 28% bar on each
+level's final netlist, and ``scripts/check_withdrawn.py`` on its synthesized
+and final netlists (nine ``fakeram_256x64`` in the lane and none of the top's
+own).
+
+On the lane's clock-tree database of run 007 the lane passed, and it failed
+with a bar of 50% to 55% and without a final database.
+
+::
+
+    utilization: PASS: d2c_lane: 59.8% (66175 cells 8631 um2, 9 macros 6320 um2, over a core of 24993 um2, 0 fill cells left out), within 50 to 62%
+    utilization: FAIL: d2c_lane: 59.8% (66175 cells 8631 um2, 9 macros 6320 um2, over a core of 24993 um2, 0 fill cells left out), outside 50 to 55%
+    utilization: FAIL: d2c_lane: build/flow/d2c_lane/results/asap7/d2c_lane/base/6_final.odb is missing
+    utilization: PASS: d2c_top: 83.1% (28478 cells 3016 um2, 6 macros 154138 um2, over a core of 189051 um2, 0 fill cells left out), no figure is set for this level
+
+Make targets
+============
+
+``flow/checks.mk`` holds the targets. Each check writes its report to
+``build/checks/LEVEL/NAME.rpt`` and ends on one PASS or FAIL line. The paths
+of the netlists, databases, chain lists and sign-off runs are make variables
+(``LANE_SIGNOFF``, ``TOP_FINAL_DB`` and so on) with defaults under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+   * - ``checks-lane``
+     - scan shift, four-state reset, utilization, SLVT share and withdrawn shape of the lane
+   * - ``checks-top``
+     - the same for the top, with the lane inside it, and flat timing and clock arrival
