@@ -58,13 +58,29 @@ export LAYER_PARASITICS_FILE = $(D2C_SCRIPTS)/top_layer_rc.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(D2C_SCRIPTS)/top_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(D2C_SCRIPTS)/scan_insert.tcl
 export POST_GLOBAL_PLACE_TCL = $(D2C_SCRIPTS)/top_place_post.tcl
 export D2C_FLOW_SDC = $(SDC_FILE)
 
+# The top's segment of each chain ends on the first lane's scan input, which the RTL ties to the scan_in port.
+export D2C_SCAN_ORDER = $(WORK_HOME)/scan_chains.txt
+export D2C_SCAN_SINK = u_lane0/scan_in
+
 # CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(D2C_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(D2C_SCRIPTS)/top_cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
+# The top's few ungated registers lie far apart, and leaves that the builder left long were buffered afterwards
+# without balance (up to 250 ps late). Buffers every 60 um while the tree is built keep them within 100 ps.
+export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 60 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISHING
+# The lanes' layout comes from the lane's own run. rules.mk passes its path, which a test of the merge may replace.
+export D2C_LANE_GDS ?= $(D2C_ROOT)/build/flow/d2c_lane/results/asap7/d2c_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(D2C_LANE_GDS)

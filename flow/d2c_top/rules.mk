@@ -42,7 +42,8 @@ top-lane-views: $(LANE_VIEW_FILES)
 # The template's stage digests name the lane's scripts. The top's own scripts and the lane views are hashed here, and
 # that hash joins the synthesis digest, so a change to any of them reruns the top from synthesis.
 TOP_SCRIPTS := $(SCRIPTS)/top_outline.py $(SCRIPTS)/top_lanes.tcl $(SCRIPTS)/top_floorplan.tcl $(SCRIPTS)/top_pdn.tcl \
-  $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_layer_rc.tcl $(SCRIPTS)/top_place_post.tcl $(SCRIPTS)/top_check_placed.tcl $(SCRIPTS)/check_constraints.tcl
+  $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_layer_rc.tcl $(SCRIPTS)/top_place_post.tcl $(SCRIPTS)/top_check_placed.tcl $(SCRIPTS)/check_constraints.tcl \
+  $(SCRIPTS)/top_scan_chains.tcl $(SCRIPTS)/top_cts_pre.tcl $(SCRIPTS)/top_cts_post.tcl
 
 $(top_STAMPS)/inputs.sum: $(LANE_VIEW_FILES) FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $@ $(TOP_SCRIPTS) $(LANE_VIEW_FILES)
@@ -75,3 +76,10 @@ $(TOP_IMAGE): $(top_STAMPS)/place.done $(SCRIPTS)/top_image.tcl
 
 .PHONY: top-image
 top-image: $(TOP_IMAGE)
+
+# LANE LAYOUT
+# The top's GDS holds the lane's, so the final stage waits for that file and runs again when it changes. A stand-in
+# may be named for a test of the merge (make top-final TOP_LANE_GDS=FILE), and a later lane GDS replaces it.
+TOP_LANE_GDS ?= $(lane_RESULTS)/6_final.gds
+$(top_STAMPS)/final.done: $(TOP_LANE_GDS)
+top_ORFS += D2C_LANE_GDS=$(abspath $(TOP_LANE_GDS))

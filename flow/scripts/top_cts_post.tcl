@@ -1,0 +1,440 @@
+global lane_clock_nets
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The latest rising clock arrival at a pin over both corners, in ps.
+proc clock_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set time [[$paths next] arrival]
+    if {$latest eq "" || $time > $latest} { set latest $time }
+  }
+  $paths finish
+  return [expr {$latest eq "" ? "" : $latest * 1e12}]
+}
+
+# The clock port above a clock net, through the tree and clock gates.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set next [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} { set next [$input getNet] }
+        }
+      }
+    }
+    set net $next
+  }
+  utl::error FLW 808 "a register clock net does not trace back to a clock port"
+}
+
+# The worst setup and hold slack over a lane's inputs and over its outputs, both corners, in ps. The ring ports
+# are on ring_clk and do not move with the lane's clk pin. The reset and the scan controls are left out, because
+# every sign-off mode holds them still, and so are the scan chains, which shift at a tenth of the rate and whose
+# hold between lanes clocked alike is repaired like any other.
+proc lane_slacks {inst} {
+  set slacks {input_setup 1e6 input_hold 1e6 output_setup 1e6 output_hold 1e6}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" ||
+        [regexp {^(clk|ring_|rst_n$|scan_|test_mode$)} $name]} continue
+    set pin [get_pins [$inst getName]/$name]
+    set side [expr {[$iterm isOutputSignal] ? "output" : "input"}]
+    dict set slacks ${side}_setup [expr {min([dict get $slacks ${side}_setup], [get_property $pin slack_max])}]
+    dict set slacks ${side}_hold [expr {min([dict get $slacks ${side}_hold], [get_property $pin slack_min])}]
+  }
+  return $slacks
+}
+
+# The worst of the four slacks once the lane's clock moves later by shift ps. Paths into the lane gain setup
+# and lose hold, and paths out of it the reverse.
+proc shifted_slack {slacks shift} {
+  dict with slacks {
+    return [expr {min($input_setup + $shift, $input_hold - $shift, $output_setup - $shift, $output_hold + $shift)}]
+  }
+}
+
+# PROPAGATED CLOCKS
+# The SDC is read again with the tree in place, so the clocks propagate and port budgets count from the registers'
+# mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(D2C_FLOW_SDC)
+estimate_parasitics -placement
+
+# FENCED CLOCK BUFFERS
+# The tree builder's buffers join no group, so those below the clock gates of the east centre fence were legalized
+# outside it, and each ICGx1 then drove a long wire (200 ps at SS). Every buffer below a gate in the fence joins the
+# fence's group, and the next legalization moves it in.
+set fence [$block findGroup east_centre]
+if {$fence eq "NULL"} {
+  utl::error FLW 815 "the east centre group is missing"
+}
+set waiting {}
+foreach inst [$fence getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend waiting [[$inst findITerm GCLK] getNet] }
+}
+set joined 0
+while {[llength $waiting]} {
+  set waiting [lassign $waiting net]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {[$inst getGroup] eq "NULL"} {
+      $fence addInst $inst
+      incr joined
+    }
+    lappend waiting [[$inst findITerm Y] getNet]
+  }
+}
+utl::info FLW 816 "$joined clock buffers joined the east centre fence"
+
+# GATED ROOTS
+# The clock gates are ICGx1 cells placed beside their enable logic, and the builder puts the root buffer of each
+# gated tree among its registers, so some gates drove tens of microns of wire (200 ps at SS). Each root buffer more
+# than 10 um from its gate moves beside it and drives that wire itself.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] gate_x gate_y
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$load getMaster] getName]]} continue
+    lassign [$load getLocation] load_x load_y
+    if {abs($load_x - $gate_x) + abs($load_y - $gate_y) > 10 * $dbu} {
+      $load setLocation $gate_x $gate_y
+      incr moved
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 817 "$moved gated tree roots moved beside their clock gates"
+
+# LANE CLOCK BRANCH
+# The lanes get a branch of their own from the clk port, a trunk north and south along the west edge with one buffer
+# at each lane's height. Each lane's clk pin has a driver of its own beside it, since the placed lane's view gives
+# the pin the whole unbuffered clock net as load. The lanes are aimed at the common arrival that gives the best of
+# the worst setup and hold slack over all lanes, each lane's slack moved linearly from its arrival on the bare
+# branch. The slack comes through the lanes' Liberty arcs, so it counts whatever clock latency the view holds. Each
+# lane reaches that arrival through a chain of delay buffers ahead of its driver. A net of the register tree with
+# the right arrival would lie far from the lanes and slow every register below it.
+set root [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set west_x [expr {[$port_box xMax] + 2 * $dbu}]
+set port_y [$port_box yCenter]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+proc add_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+set branch_root [add_buffer $trunk_master lane_clock_root $west_x $port_y $root]
+set lanes {}
+foreach entry $lane_clock_nets {
+  lassign $entry inst net_name
+  if {$net_name ne [$root getName]} {
+    utl::error FLW 803 "[$inst getName] was clocked from $net_name, not from the clk port"
+  }
+  lappend lanes [list [[[$inst findITerm clk] getBBox] yCenter] $inst]
+}
+set lanes_by_side {north {} south {}}
+foreach item [lsort -integer -index 0 $lanes] {
+  lassign $item y inst
+  if {$y >= $port_y} { dict lappend lanes_by_side north $item } else { dict lappend lanes_by_side south $item }
+}
+dict set lanes_by_side south [lreverse [dict get $lanes_by_side south]]
+set taps {}
+dict for {side items} $lanes_by_side {
+  set previous [[$branch_root findITerm Y] getNet]
+  foreach item $items {
+    lassign $item y inst
+    set name [$inst getName]
+    set trunk [add_buffer $trunk_master ${name}_clock_trunk $west_x $y $previous]
+    set previous [[$trunk findITerm Y] getNet]
+    set pin [$inst findITerm clk]
+    set driver [add_buffer $driver_master ${name}_clock_driver [expr {[[$pin getBBox] xCenter] - 4 * $dbu}] $y \
+      $previous]
+    $pin connect [[$driver findITerm Y] getNet]
+    dict set taps $inst $driver
+  }
+}
+set lanes [dict keys $taps]
+
+# COMMON AIM
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set measured {}
+foreach inst $lanes {
+  dict set measured $inst [list [lane_slacks $inst] [clock_arrival [$inst getName]/clk]]
+}
+set arrivals [lmap inst $lanes {lindex [dict get $measured $inst] 1}]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set target ""
+for {set time $earliest} {$time <= $latest + 1500} {set time [expr {$time + 5}]} {
+  set score 1e6
+  dict for {inst entry} $measured {
+    lassign $entry slacks arrival
+    set score [expr {min($score, [shifted_slack $slacks [expr {$time - $arrival}]])}]
+  }
+  if {$target eq "" || $score > $target_score} {
+    set target $time
+    set target_score $score
+  }
+}
+utl::info FLW 810 [format "lane clk pins at %.0f to %.0f ps on the bare branch, aimed at %.0f ps for a predicted\
+  worst lane slack of %.0f ps" $earliest $latest $target $target_score]
+
+# DELAY CHAINS
+# Every lane short of the aim first gets one delay buffer, which measures the delay a buffer adds there, and then
+# as many more as the rest of its shift needs.
+proc lengthen {name driver count} {
+  global lane_delays
+  set input [$driver findITerm A]
+  set box [$driver getBBox]
+  set row [expr {round(0.27 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  for {set index 0} {$index < $count} {incr index} {
+    set number [expr {[dict exists $lane_delays $name] ? [dict get $lane_delays $name] : 0}]
+    dict set lane_delays $name [expr {$number + 1}]
+    set delay [add_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_clock_delay_$number [$box xMin] \
+      [expr {[$box yMin] + ($number % 2 ? $row : -$row) * ($number / 2 + 1)}] [$input getNet]]
+    $input disconnect
+    $input connect [[$delay findITerm Y] getNet]
+  }
+}
+set ::lane_delays {}
+set first {}
+foreach inst $lanes {
+  if {$target - [lindex [dict get $measured $inst] 1] > 10} {
+    lengthen [$inst getName] [dict get $taps $inst] 1
+    dict set first $inst 1
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set chains {}
+foreach inst $lanes {
+  set before [lindex [dict get $measured $inst] 1]
+  set count 0
+  if {[dict exists $first $inst]} {
+    set step [expr {[clock_arrival [$inst getName]/clk] - $before}]
+    set count [expr {$step > 0 ? max(1, round(($target - $before) / $step)) : 1}]
+    lengthen [$inst getName] [dict get $taps $inst] [expr {$count - 1}]
+  }
+  dict set chains $inst $count
+}
+estimate_parasitics -placement
+
+# CLOCK ARRIVALS
+# The lanes' clk pins against the top's own registers, before repair. Arrivals are read from the timer's paths, so
+# the search is brought up to date first.
+sta::worst_slack_cmd max
+set register_arrivals {clk {} ring_clk {}}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set time [clock_arrival [$inst getName]/CLK]
+  if {$time eq ""} continue
+  dict lappend register_arrivals [clock_port [$clock_pin getNet]] $time
+}
+dict for {clock times} $register_arrivals {
+  if {![llength $times]} {
+    utl::error FLW 805 "no register of the top is clocked by $clock"
+  }
+  set times [lsort -real $times]
+  utl::info FLW 806 [format "%s: %d registers, arrival %.0f to %.0f ps, median %.0f ps" $clock [llength $times] \
+    [lindex $times 0] [lindex $times end] [lindex $times [expr {[llength $times] / 2}]]]
+}
+foreach inst $lanes {
+  set name [$inst getName]
+  set slacks [lane_slacks $inst]
+  utl::info FLW 807 [format "%s clk arrival %.0f ps after %d delay buffers, ring_clk %.0f ps, worst slack %.0f ps" \
+    $name [clock_arrival $name/clk] [dict get $chains $inst] [clock_arrival $name/ring_clk] \
+    [shifted_slack $slacks 0]]
+  utl::info FLW 809 [format "%s inputs setup %.0f hold %.0f ps, outputs setup %.0f hold %.0f ps" $name \
+    {*}[dict values $slacks]]
+}
+
+# SCAN CHAIN ORDER
+# The chains were stitched north to south before the tree, so each ended far from u_lane0's scan input at the north
+# (a wire of 800 um that missed setup by 130 ps), and neighbours could hang from leaves far apart in arrival, which
+# hold repair would pad. Each chain keeps its first register and now runs south through the west half of its
+# registers and back north through the east half, to end on the register nearest u_lane0's scan input that does not
+# sample a crossing or a raw reset, as scan_insert.tcl requires of every chain's end. The chain is cut into runs of
+# 32 registers, and within a run the registers go in falling order of clock arrival, which makes most links safe for
+# hold while the wires stay local.
+source $::env(D2C_SCRIPTS)/top_lanes.tcl
+source $::env(D2C_SCRIPTS)/top_scan_chains.tcl
+
+# Whether a register's D cone reaches a register of another clock, or the raw resets through buffers and inverters
+# only, searching at most 64 cells as scan_insert.tcl does.
+proc samples_crossing {inst clock} {
+  set waiting [list [list [[$inst findITerm D] getNet] 1]]
+  set visited {}
+  while {[llength $waiting] && [dict size $visited] < 64} {
+    set waiting [lassign $waiting item]
+    lassign $item net direct
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && $direct && [$bterm getName] in {rst_n ring_rst_n}} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[dict exists $visited $driver] || [$master isBlock]} continue
+      if {[$master isSequential]} {
+        if {![string match ICG* [$master getName]] &&
+            [clock_port [[$driver findITerm CLK] getNet]] ne $clock} { return 1 }
+        continue
+      }
+      dict set visited $driver 1
+      set inputs [lmap input [$driver getITerms] {
+        if {![$input isInputSignal]} continue
+        $input getNet
+      }]
+      foreach input $inputs {
+        lappend waiting [list $input [expr {$direct && [llength $inputs] == 1}]]
+      }
+    }
+  }
+  return 0
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set chain_file [open $::env(D2C_SCAN_ORDER)]
+set header [gets $chain_file]
+set chains {}
+while {[gets $chain_file line] >= 0} {
+  lassign [split $line \t] index clock position name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 812 "scan register $name is not in the design"
+  }
+  dict lappend chains $index $inst
+  dict set chain_clocks $index $clock
+}
+close $chain_file
+
+sta::worst_slack_cmd max
+set chain_file [open $::env(D2C_SCAN_ORDER) w]
+puts $chain_file $header
+set lane0 [dict get [top_lanes] 0]
+dict for {index members} $chains {
+  set head [[[lindex $members 0] findITerm SI] getNet]
+  set order [list [lindex $members 0]]
+  lassign [centre [[$lane0 findITerm "scan_in\[$index\]"] getBBox]] sink_x sink_y
+  set ranked [lmap inst [lrange $members 1 end] {
+    lassign [centre [$inst getBBox]] x y
+    list [expr {abs($x - $sink_x) + abs($y - $sink_y)}] $inst
+  }]
+  set tail ""
+  foreach item [lsort -integer -index 0 $ranked] {
+    if {![samples_crossing [lindex $item 1] [dict get $chain_clocks $index]]} {
+      set tail [lindex $item 1]
+      break
+    }
+  }
+  if {$tail eq ""} {
+    utl::error FLW 818 "scan chain $index has no register that may end it"
+  }
+  set rest [lmap inst [lrange $members 1 end] {
+    if {$inst eq $tail} continue
+    list {*}[centre [$inst getBBox]] $inst
+  }]
+  set rest [lsort -integer -index 0 $rest]
+  set half [expr {[llength $rest] / 2}]
+  set body [concat \
+    [lmap item [lsort -integer -decreasing -index 1 [lrange $rest 0 [expr {$half - 1}]]] {lindex $item 2}] \
+    [lmap item [lsort -integer -index 1 [lrange $rest $half end]] {lindex $item 2}]]
+  for {set start 0} {$start < [llength $body]} {incr start 32} {
+    set run [lmap inst [lrange $body $start [expr {$start + 31}]] {
+      list [clock_arrival [$inst getName]/CLK] $inst
+    }]
+    lappend order {*}[lmap item [lsort -real -decreasing -index 0 $run] {lindex $item 1}]
+  }
+  lappend order $tail
+
+  set previous $head
+  set position 0
+  foreach inst $order {
+    set iterm [$inst findITerm SI]
+    $iterm disconnect
+    $iterm connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $chain_file "$index\t[dict get $chain_clocks $index]\t$position\t[$inst getName]"
+    incr position
+  }
+
+  # The lane's scan input moves to the new end.
+  set lane_pin [$lane0 findITerm "scan_in\[$index\]"]
+  $lane_pin disconnect
+  $lane_pin connect $previous
+}
+close $chain_file
+
+# Buffers that placement put on the old links are left without a load, and go.
+set removed 0
+set waiting [lmap inst [$block getInsts] {$inst getName}]
+for {set position 0} {$position < [llength $waiting]} {incr position} {
+  set inst [$block findInst [lindex $waiting $position]]
+  if {$inst eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} continue
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} { odb::dbNet_destroy $output }
+  incr removed
+  if {$input eq "NULL"} continue
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} { lappend waiting [[$iterm getInst] getName] }
+  }
+}
+lassign [check_scan_chains [top_lanes]] scan_findings chain_lengths
+if {[llength $scan_findings]} {
+  foreach finding [lrange $scan_findings 0 19] {
+    puts "top_cts_post: $finding"
+  }
+  utl::error FLW 813 "scan chains are broken after regrouping ([llength $scan_findings] findings)"
+}
+utl::info FLW 814 "scan chains run south and back north in runs of 32 by clock arrival,\
+  [join $chain_lengths {, }] top registers, $removed buffers without a load removed"
+
+# TIMING REPAIR
+# The scan chains and the port paths need several thousand hold buffers, more than repair allows by default.
+estimate_parasitics -placement
+report_clock_skew
+repair_timing_helper -max_buffer_percent 60
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
