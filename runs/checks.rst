@@ -59,9 +59,14 @@ Placed top
 
 ``flow/scripts/top_check_placed.tcl`` on a copy of the placed top with
 ``u_lane3`` moved, mirrored and unfixed, and one supply pin disconnected,
-reported seven findings and stopped the stage. ``flow/scripts/lane_views.tcl``
-stops when more than one corner is loaded and when the lane's database is
-missing.
+reported seven findings and stopped the stage. ``flow/scripts/views.tcl``
+stops when more than one corner is loaded, when the database is missing, and
+when a routed database has no SPEF beside it. Given the lane's global-route
+database of run 008, which has none, it stopped:
+
+::
+
+    [ERROR FLW-0955] routed database .../5_1_grt.odb has no SPEF beside it
 
 CI driver
 =========

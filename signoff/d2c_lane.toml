@@ -1,4 +1,5 @@
 include = "signoff/d2c_lane.limits.toml"
+patience = 2
 design = "designs/d2c_lane.json"
 
 [files]

@@ -1,4 +1,5 @@
 include = ["signoff/d2c_top.limits.toml", "flow/d2c_top/power_sources.toml"]
+patience = 3
 design = "designs/d2c_top.json"
 
 [files]

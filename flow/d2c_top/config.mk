@@ -9,7 +9,7 @@ export PLATFORM = asap7
 
 # SYNTHESIS
 # The Makefile passes the top's own RTL. The lane's Liberty view makes d2c_lane a black box. Its abstract and one
-# Liberty view a corner are written from the lane's database by lane_views.tcl.
+# Liberty view a corner are written from the lane's database by views.tcl.
 export D2C_LANE_VIEWS ?= $(D2C_ROOT)/build/flow/d2c_top/lane
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(D2C_CONSTRAINTS)/d2c_top.flow.sdc

@@ -21,15 +21,15 @@ $(lane_RESULTS)/$(lane_view_source_$(LANE_VIEW_STAGE)).odb: $(lane_STAMPS)/$(LAN
 
 # One session a corner, each with only that corner's Liberty loaded. The views serve the top's func timing, so they
 # are written from the lane's func constraints, where test_mode holds the reset bypass out of the paths.
-$(LANE_VIEWS)/d2c_lane_%.lib: $(LANE_DB) $(SCRIPTS)/lane_views.tcl $(CONSTRAINTS)/d2c_lane.func.sdc \
+$(LANE_VIEWS)/d2c_lane_%.lib: $(LANE_DB) $(SCRIPTS)/views.tcl $(CONSTRAINTS)/d2c_lane.func.sdc \
   flow/d2c_lane/config.mk
 	@rm -f $@ $(if $(filter slow,$*),$(LANE_VIEWS)/d2c_lane.lef)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/d2c_lane/config.mk) \
 	  WORK_HOME=$(top_WORK)/lane_views NUM_CORES=$(NUM_CORES) CORNERS=$* run \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	  RUN_SCRIPT=$(abspath $(SCRIPTS)/lane_views.tcl) RUN_LOG_NAME_STEM=lane_views_$* \
-	  D2C_LANE_DB=$(abspath $(LANE_DB)) D2C_LANE_VIEWS=$(LANE_VIEWS) \
-	  D2C_LANE_SDC=$(abspath $(CONSTRAINTS)/d2c_lane.func.sdc)
+	  RUN_SCRIPT=$(abspath $(SCRIPTS)/views.tcl) RUN_LOG_NAME_STEM=lane_views_$* \
+	  D2C_VIEW_DB=$(abspath $(LANE_DB)) D2C_VIEW_DIR=$(LANE_VIEWS) \
+	  D2C_VIEW_SDC=$(abspath $(CONSTRAINTS)/d2c_lane.func.sdc)
 	@test -s $@
 
 $(LANE_VIEWS)/d2c_lane.lef: $(LANE_VIEWS)/d2c_lane_slow.lib
