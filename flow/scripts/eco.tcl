@@ -84,8 +84,10 @@ foreach name [dict keys $touched] {
 utl::info FLW 963 "[dict size $touched] nets rerouted"
 
 # ROUTING
+# The router's own run may leave violations that no iteration clears (a pin against an abutting macro), and the
+# router would spend every iteration on them again, so the ECO route stops after ten.
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 0
+  -droute_end_iter 10 -verbose 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
