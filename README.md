@@ -18,59 +18,67 @@ macro columns in the east half, colored by placement density.
 ## Targets and results
 
 Figures come from the runs named, at the commit given in the runs table
-(`runs/README.rst`). Nothing is signed off yet: no level has had its clock tree
-closed or been routed, and no whole `signoff run` has been made, so the timing
-figures below are from placement with ideal clocks, except the lane's run 007
-after its clock tree.
+(`runs/README.rst`). Nothing is signed off: no whole `signoff run` has passed
+at either level. The RTL is frozen (see below), and both levels are being
+taken through their first full pass to GDS, so the figures below still come
+from global route or earlier unless the row says otherwise.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +16.1 ps after detailed placement; top +133.9 ps after global placement (lane timed by its view) | 004, 6653d1a; 006, c7fb2e8 |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +14.6 ps after the tree and repair, with 9,323 hold buffers; top not yet through its tree | 007, 37f0d20 |
-| lane after the clock tree, SS func | no negative slack | -13.2 ps on 2 endpoints (TNS -13.7 ps) | 007, 37f0d20 |
-| row time (`row_cycles`) | at most 1,440 cycles | 1,360 (lane and top benches) | bench `workload`, bbb8be9 |
-| z-test loop (`ztest_loop_cycles`) | at most 4 cycles | 4 | every lane run, bbb8be9 |
-| SLVT share | at most 28% of cells at each level | lane 8.7%, top 7.5% | 004, 6653d1a; 006, c7fb2e8 |
-| lane outline | about 1.4:1 at 56% starting utilization | 188.78 x 136.08 um (1.39:1), 55.7% placed | 004, 6653d1a |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +0.4 ps after global route and repair; top +1.5 ps after global route and repair, on lane views from the lane's clock tree (estimate) | 008, 5bf331c; 010, 7688484 |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +15.0 ps after global route; top -124.7 ps after global route (TNS -2.3 ns), on scan inputs and clock-gate enables of the east strip | 008, 5bf331c; 010, 7688484 |
+| row time (`row_cycles`) | at most 1,440 cycles | 1,360 (lane and top benches) | bench `workload`, dca96ac |
+| z-test loop (`ztest_loop_cycles`) | at most 4 cycles | 4 | every lane run, dca96ac |
+| SLVT share | at most 28% of cells at each level | lane 8.0% after the tree, top 5.7% after the tree | 008, 5bf331c; 010, 7688484 |
+| lane outline | about 1.4:1 at 56% starting utilization | 188.78 x 136.08 um (1.39:1), core 186.62 x 133.92 um, 55.7% placed on the frozen RTL | 008, 5bf331c |
 | top channels | at most 12 um | 10.03 um, all five | 006, c7fb2e8 |
-| routing layers | lane M1 to M6, top M1 to M7 | set in the flow; not routed | none |
-| static IR drop | 3% (0.5% lane, 2.5% top) | not run | none |
+| routing layers | lane M1 to M6, top M1 to M7 | global route within them, no overflow at either level | 008; 010 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | not yet run | none |
 | withdrawn `fakeram_256x128` | none in any netlist | none in the lane's and the top's synthesized netlists | CI, c7fb2e8 |
-| scan | nine chains a level, full scan, clock gating | lane: 9 chains, 8,121 scan flops, 267 clock gates; top's own segment not stitched | 004, 6653d1a |
-| lane size | plan 28,000 cells (requirements' estimate) | 52,330 cells at `STRIP_ROWS` = 8 | 001, a0f95aa |
-| top's own size | plan 13,000 cells | 14,630 cells | 006, c7fb2e8 |
-| mutants | 26 of 30 and 14 of 20 | lane 30 and 19, top 27 and 19 | bbb8be9 |
-| coverage | 90% of lines and branches | lane 100% and 99.3%, top 99.8% and 98.4% | bbb8be9 |
+| scan | nine chains a level, full scan, clock gating | lane 9 chains, 8,121 scan flops, regrouped by clock leaf after the tree; top 9 chains, 4,775 scan flops ahead of the lanes' chains; scan shift simulation passed on the lane's clock-tree database of run 007 and on the top's placed database with its segment | 008; 010 |
+| lane size | plan 28,000 cells (requirements' estimate) | 53,133 cells at `STRIP_ROWS` = 8 | 008, 9b3e134 |
+| top's own size | plan 13,000 cells | 14,470 cells synthesized | 010, 7688484 |
+| mutants | 26 of 30 and 14 of 20 | lane 30 and 19, top 26 and 19 | dca96ac |
+| coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 98.4% | dca96ac |
+
+## RTL freeze
+
+The RTL is frozen at commit 9b3e134. The lane's outline was fixed on it (run
+008). A later RTL change needs a reason from a report, a review or a failing
+test, recorded in `runs/`.
 
 ## Status
 
 Done:
 
-- the specification, the interface tables and the design review table;
+- the specification, the interface tables and the design review table, with the second review's cases (DR-11 to DR-15) under directed tests;
 - the bit-exact model and the generated cases;
-- the full RTL at `STRIP_ROWS` = 8;
+- the full RTL at `STRIP_ROWS` = 8, frozen;
 - the lane and top benches, passing against the model with both figures printed;
-- the constraints by level and mode, and the lane and top flows through placement on the designed floorplans;
+- the constraints by level and mode, and both flows through scan, clock trees and global route on the designed floorplans;
+- the project's own checks: scan shift through every chain, four-state reset simulation, flat timing and clock arrival across the hierarchy, utilization, SLVT share and the withdrawn shape;
 - CI running the function checks with mutants and coverage, the lane through global placement, and the early sign-off at both levels.
 
 Open:
 
-- the lane's last 13 ps after its clock tree (run 007) and its 9,323 hold buffers, the top's clock tree hooks and its own scan segment;
-- routing, fill and GDS at both levels, and the hand-off views;
+- detailed routing, fill and GDS at both levels, the ECO stage on the routed databases, and the hand-off views;
 - a whole `signoff run` at each level, with its misses in `signoff/pending`;
-- IR drop, and the scan shift and four-state simulations;
-- RTL freeze.
+- IR drop;
+- the top's hold after its clock tree.
 
 Known weaknesses, listed rather than hidden:
 
-- Surviving mutants. In the lane, control mutant 102: word 0 of the ring's holding register also loads on a foreign frame's first data word. At the specified clocks the core takes the register about 30 ns before such a word can arrive, so no test reaches it. At the top, four survive:
+- The four-state reset simulation fails at both levels on the frozen RTL: `m_color_tuser`, `m_color_tlast` and, at the top, `m_color_tid` are unknown until the first beat, because the output skid's data register has no reset.
+- Surviving mutants. In the lane, control mutant 104: word 0 of the ring's holding register also loads on a foreign frame's first data word. At the specified clocks the core takes the register about 30 ns before such a word can arrive, so no test reaches it. At the top, four survive:
   - 3, in a packer's ready, which changes only when a beat is accepted and not what is sent;
   - 4, the grid macro's enable stuck at 1, which adds reads that nothing uses;
+  - 5, the withdrawn commit on a WINDOW write, which only the lane's bench tests;
   - 27, a Booth digit bit that reaches the output about once in 2,000 products and then by less than one LSB;
-  - control 107, a multiplier clock-gate enable forced on, which costs power only.
+  - control 108, a multiplier clock-gate enable forced on, which costs power only.
 - `s_depth_tready` is its flop gated by the synchronized core reset, so one gate stands between the flop and the port.
 - The top's benches never set `test_mode`, so the top's reset bypass is covered only by the lane's bench.
-- The locked planned sizes (56,000 cells a lane, 26,000 for the top) are twice the requirements' estimates. The lane's synthesis (52,330) lies near the locked figure, and the specification's size section now plans from it.
+- Flat timing leaves out the wire between the top's driver and each lane pin, because `sta` does not join a net's two SPEFs at the pin.
+- The locked planned sizes (56,000 cells a lane, 26,000 for the top) are twice the requirements' estimates. The lane's synthesis (53,133) lies near the locked figure, and the specification's size section now plans from it.
 
 ## Layout of the repository
 
@@ -89,7 +97,7 @@ Known weaknesses, listed rather than hidden:
 ## Tools
 
 The design needs the tools installed on the `chip` machine: OpenROAD and
-OpenROAD-flow-scripts (in `/opt/orfs`), Yosys with `read_slang`, Verilator,
+OpenROAD-flow-scripts (in `/opt/orfs`), Yosys with `read_slang`, Verilator, Icarus Verilog, OpenSTA,
 Python 3 with pytest, GNU make, and the `signoff` command, which is the
 project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
@@ -98,9 +106,11 @@ project's sign-off. Only its SIGNOFF PASS counts as signed off.
 | command | does |
 |---|---|
 | `make ci` | the test command: model tests, case and memory-list checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement with its checks, and `signoff run --early` on both levels |
-| `make lane-place`, `make lane-cts`, `make lane-route`, `make lane-final` | the lane's flow, stage by stage, under `build/flow/d2c_lane` |
-| `make top-place` | the top's flow with the lane's views from its placed database |
-| `make top-lane-views` | the lane's LEF and its Liberty at the slow, typical and fast corners, one session a corner |
+| `make lane-STAGE`, `make top-STAGE` | one level's flow up to a stage (`synth`, `floorplan`, `place`, `detail`, `cts`, `grt`, `route`, `eco`, `final`), under `build/flow/d2c_lane` and `build/flow/d2c_top` |
+| `make top-lane-views LANE_VIEW_STAGE=final` | the lane's LEF and its Liberty at the slow, typical and fast corners, one session a corner, from its final database |
+| `make signoff` | every level from a clean checkout to GDS with its ECO, `signoff run` at the lane and then the top, and the project's own checks |
+| `make checks-lane`, `make checks-top` | the project's own checks on each level's final results |
+| `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF and the mode SDCs of each level, under `build/handoff` |
 
 `build/` is made by the flow and is not committed; link it to a cache folder to
 keep long results.
