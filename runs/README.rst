@@ -138,6 +138,20 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - 55.7% placed
      - 8.0%
      - 008-lane-regrouped-chains
+   * - 010
+     - 7688484
+     - top
+     - global route and repair
+     - +1.5
+     - 0.0
+     - -124.7 (FF)
+     - 0
+     - not run
+     - n/a
+     - 21,918 own after the tree
+     - n/a
+     - 5.7%
+     - 010-top-first-pass
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``.
