@@ -11,8 +11,8 @@ proc extract_corners {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
 
