@@ -54,7 +54,11 @@ lassign [snapshot $block] nets_before places_before
 
 # REPAIR
 # Fill is taken out so that new buffers and resized cells find room, and goes back after.
+# The routed database keeps no global routes that match its nets after detailed routing (RSZ-0074 during repair), so
+# they are built again before the incremental session.
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
