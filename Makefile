@@ -179,6 +179,14 @@ lane-image: lane-place
 	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg openroad -no_init -exit $(SCRIPTS)/layout_image.tcl
 	@test -s runs/img/d2c_lane_placed.png
 
+# The routed lane, its signal wires over the macros.
+.PHONY: lane-image-routed
+lane-image-routed:
+	D2C_IMAGE_ROUTING=1 D2C_IMAGE_DB=$(lane_RESULTS)/6_final.odb D2C_IMAGE_PNG=runs/img/d2c_lane_routed.png \
+	  D2C_IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg \
+	  openroad -no_init -exit $(SCRIPTS)/layout_image.tcl
+	@test -s runs/img/d2c_lane_routed.png
+
 .PHONY: FORCE
 FORCE:
 
