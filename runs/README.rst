@@ -138,6 +138,20 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - 55.7% placed
      - 8.0%
      - 008-lane-regrouped-chains
+   * - 009
+     - 9b3e134 RTL, 5bf331c flow
+     - lane
+     - detailed route, fill, GDS (ECO failed)
+     - -2.2 (extracted)
+     - -2.2
+     - -3.6 (FF, extracted)
+     - 0
+     - 4
+     - n/a
+     - 61,588 with taps
+     - 58.5%
+     - 8.0% after the tree
+     - 009-lane-routed
    * - 010
      - 7688484
      - top
