@@ -126,6 +126,10 @@ Every lane port except the clocks, the raw resets, ``scan_en`` and
      - south
      - chain outputs
 
+While the core is in reset, and after it until the first beat,
+``m_color_tvalid``, ``m_color_tuser`` and ``m_color_tlast`` are 0.
+``m_color_tdata`` is unknown until the first beat.
+
 Top ports
 =========
 
@@ -203,6 +207,9 @@ Top ports
      - 9
      - south
      - chain ``k`` ends after lane 5
+
+As at the lane, ``m_color_tvalid``, ``m_color_tid``, ``m_color_tuser`` and
+``m_color_tlast`` are 0 from reset until the first beat.
 
 Timing budgets
 --------------

@@ -436,7 +436,8 @@ module d2c_lane #(
     // The skid puts a flop right behind m_color_tready, so the retire's buffer and reservation logic never see the
     // port's ready directly.
     d2c_skid #(
-        .WIDTH (66)
+        .WIDTH       (66),
+        .RESET_WIDTH (2)
     ) u_color_skid (
         .clk     (clk),
         .reset   (core_reset),

@@ -1,7 +1,8 @@
 // Round-robin merge of beat streams into one skid register.
 module d2c_merge #(
     parameter int INPUTS = 3,
-    parameter int WIDTH = 133
+    parameter int WIDTH = 133,
+    parameter int RESET_WIDTH = 0  // upper bits of m_data cleared by reset
 ) (
     input  logic                    clk,
     input  logic                    reset,
@@ -53,7 +54,8 @@ module d2c_merge #(
 
     // OUTPUT SKID
     d2c_skid #(
-        .WIDTH (WIDTH)
+        .WIDTH       (WIDTH),
+        .RESET_WIDTH (RESET_WIDTH)
     ) u_skid (
         .clk     (clk),
         .reset   (reset),

@@ -1,6 +1,7 @@
 // Two-entry skid register with a registered ready.
 module d2c_skid #(
-    parameter int WIDTH = 18
+    parameter int WIDTH = 18,
+    parameter int RESET_WIDTH = 0  // upper bits of m_data cleared by reset
 ) (
     input  logic             clk,
     input  logic             reset,
@@ -46,13 +47,17 @@ module d2c_skid #(
 
     d2c_clock_gate u_main_gate (
         .clk         (clk),
-        .enable      (main_free & (spare_valid | accept)),
+        .enable      ((main_free & (spare_valid | accept)) | reset),
         .test_enable (scan_en),
         .gated_clk   (main_gated_clk)
     );
 
+    // Sideband bits at the top of the word leave reset at 0, so that a port's sideband is known before its first
+    // beat. The payload below them keeps no reset.
     always_ff @(posedge main_gated_clk) begin
         m_data <= spare_valid ? spare_data : s_data;
+        if (reset && RESET_WIDTH > 0)
+            m_data[WIDTH-1 -: (RESET_WIDTH > 0 ? RESET_WIDTH : 1)] <= '0;
     end
 
     // The spare register loads on every accepted word, so that m_ready, which arrives late from the port, does

@@ -371,8 +371,9 @@ module d2c_top (
     );
 
     d2c_merge #(
-        .INPUTS (2),
-        .WIDTH  (133)
+        .INPUTS      (2),
+        .WIDTH       (133),
+        .RESET_WIDTH (5)
     ) u_merge_out (
         .clk     (clk),
         .reset   (core_reset),

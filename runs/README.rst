@@ -168,4 +168,13 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - 010-top-first-pass
 
 The project's own checks, each seen failing once on a bad input, are in
-``checks.rst``.
+``checks.rst``. ``signoff.csv`` holds the main figures of the last whole
+sign-off run, written by ``signoff run --record`` (run 009 for the lane).
+
+The lane's whole sign-off run of run 009 ended in SIGNOFF FAIL with 22 checks
+passed. It failed gatesim, crossings, routing, slack, clocks and electrical.
+The crossings were then listed (``[[crossing]]`` entries in the lane's
+configuration) and passed alone; the others stand in ``signoff/pending``.
+Among the passes: IR drop 0.48% (limit 0.5%), the deck's DRC on the lane's
+GDS, LVS, equivalence, the RTL match, coverage (100% and 100%) and mutants
+(30 of 30, 19 of 20).

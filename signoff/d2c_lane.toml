@@ -56,3 +56,43 @@ sdc = ["flow/constraints/d2c_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/d2c_lane.shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_handshake.status_acknowledge", "u_regs.u_handshake.write_acknowledge", "u_ring.status_request", "u_ring.write_request"]
+reason = "the four-phase requests and acknowledges between the ring node and the core, each through a two-stage d2c_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.u_sync.stage[1]"]
+reason = "the core's synchronized reset, taken into the ring domain through a two-stage d2c_sync so that the ring side drops writes while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.stage"]
+reason = "the raw ring reset into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.stage"]
+reason = "the raw core reset into its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_handshake.status_hold"]
+to = ["u_ring.status_copy"]
+reason = "the core's status word, held while the status request is up; the ring side copies it after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_word[*].word", "u_ring.write_address", "u_ring.write_grid"]
+reason = "the ring side's holding register, loaded before the write request rises and unchanged until the acknowledge falls; the core takes it after its synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+to = ["u_ring.node_number"]
+reason = "lane_id is tied to a constant at the top and never changes"

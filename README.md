@@ -10,30 +10,31 @@ inputs, merges the six color outputs onto one 128-bit AXI4-Stream and drives
 the register ring through the lanes. The block is built on ASAP7 at 1.0 GHz
 with `fakeram_256x64` memories only, nine a lane and 54 in all.
 
-![placed lane](runs/img/d2c_lane_placed.png)
+![routed lane](runs/img/d2c_lane_routed.png)
 
-The placed lane (run 004): the grid macro at the west edge, the strip's four
-macro columns in the east half, colored by placement density.
+The routed lane (run 009): the grid SRAM at the west edge, the strip's eight
+SRAMs in four stacked pairs in the east half, and the signal wires on M2 to
+M6.
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given in the runs table
-(`runs/README.rst`). Nothing is signed off: no whole `signoff run` has passed
-at either level. The RTL is frozen (see below), and both levels are being
-taken through their first full pass to GDS, so the figures below still come
-from global route or earlier unless the row says otherwise.
+(`runs/README.rst`). Nothing is signed off. The lane has been routed to GDS
+and had one whole `signoff run` (run 009, SIGNOFF FAIL, every miss now in
+`signoff/pending`). The top reached global route (run 010); its detailed
+routing was stopped, so it has no GDS and no whole run yet.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +0.4 ps after global route and repair; top +1.5 ps after global route and repair, on lane views from the lane's clock tree (estimate) | 008, 5bf331c; 010, 7688484 |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +15.0 ps after global route; top -124.7 ps after global route (TNS -2.3 ns), on scan inputs and clock-gate enables of the east strip | 008, 5bf331c; 010, 7688484 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane -2.2 ps at sign-off on 1 of 17,128 endpoints; top +1.5 ps after global route and repair, on lane views from the lane's clock tree (estimate) | 009, 9b3e134 RTL; 010, 7688484 |
+| hold at FF, 8 ps uncertainty | no negative slack | lane -3.6 ps at sign-off on 1 scan input; top -124.7 ps after global route (TNS -2.3 ns), on scan inputs and clock-gate enables of the east strip | 009; 010, 7688484 |
 | row time (`row_cycles`) | at most 1,440 cycles | 1,360 (lane and top benches) | bench `workload`, dca96ac |
 | z-test loop (`ztest_loop_cycles`) | at most 4 cycles | 4 | every lane run, dca96ac |
 | SLVT share | at most 28% of cells at each level | lane 8.0% after the tree, top 5.7% after the tree | 008, 5bf331c; 010, 7688484 |
-| lane outline | about 1.4:1 at 56% starting utilization | 188.78 x 136.08 um (1.39:1), core 186.62 x 133.92 um, 55.7% placed on the frozen RTL | 008, 5bf331c |
+| lane outline | about 1.4:1 at 56% starting utilization | die 188.78 x 136.08 um (25,690 um2, 1.39:1), core 186.62 x 133.92 um (24,993 um2), 55.7% placed and 58.5% routed on the frozen RTL | 008, 009 |
 | top channels | at most 12 um | 10.03 um, all five | 006, c7fb2e8 |
-| routing layers | lane M1 to M6, top M1 to M7 | global route within them, no overflow at either level | 008; 010 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | not yet run | none |
+| routing layers | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with 4 spacing violations at the stacked SRAMs; top globally routed on M2 to M7 without overflow | 009; 010 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.48% at sign-off; top not run | 009 |
 | withdrawn `fakeram_256x128` | none in any netlist | none in the lane's and the top's synthesized netlists | CI, c7fb2e8 |
 | scan | nine chains a level, full scan, clock gating | lane 9 chains, 8,121 scan flops, regrouped by clock leaf after the tree; top 9 chains, 4,775 scan flops ahead of the lanes' chains; scan shift simulation passed on the lane's clock-tree database of run 007 and on the top's placed database with its segment | 008; 010 |
 | lane size | plan 28,000 cells (requirements' estimate) | 53,133 cells at `STRIP_ROWS` = 8 | 008, 9b3e134 |
@@ -45,7 +46,9 @@ from global route or earlier unless the row says otherwise.
 
 The RTL is frozen at commit 9b3e134. The lane's outline was fixed on it (run
 008). A later RTL change needs a reason from a report, a review or a failing
-test, recorded in `runs/`.
+test, recorded in `runs/`. One such change has been made: the output skids'
+sideband bits now leave reset at 0, after the four-state simulation failed on
+the frozen RTL (record 011). No routed run has taken it yet.
 
 ## Status
 
@@ -61,14 +64,16 @@ Done:
 
 Open:
 
-- detailed routing, fill and GDS at both levels, the ECO stage on the routed databases, and the hand-off views;
-- a whole `signoff run` at each level, with its misses in `signoff/pending`;
-- IR drop;
-- the top's hold after its clock tree.
+- the lane's misses at sign-off, listed in `signoff/pending`: 2.2 ps of setup and 3.6 ps of hold, port skew and clock slew, one scan input's slew, four spacing violations at the stacked SRAMs, and the gate-level runs;
+- the ECO stage, which stops in repair (RSZ-0074), so `make lane-final` stops there too;
+- the top's detailed routing, fill and GDS, its whole `signoff run`, its IR drop and the flat timing across the levels;
+- the top's hold after its clock tree, and a rerun of the top on the lane's final views;
+- the hand-off views, which wait for the final databases.
 
 Known weaknesses, listed rather than hidden:
 
-- The four-state reset simulation fails at both levels on the frozen RTL: `m_color_tuser`, `m_color_tlast` and, at the top, `m_color_tid` are unknown until the first beat, because the output skid's data register has no reset.
+- The four-state reset simulation failed at both levels on the frozen RTL: `m_color_tuser`, `m_color_tlast` and, at the top, `m_color_tid` were unknown until the first beat. The RTL change of record 011 clears them at reset, but the routed lane still has the old netlist.
+- At gate level from random or all-ones starts, `ring_out_valid` can be high in the first ring cycle, before the synchronized ring reset reaches its register, and the lane's ring bench counts that as a frame.
 - Surviving mutants. In the lane, control mutant 104: word 0 of the ring's holding register also loads on a foreign frame's first data word. At the specified clocks the core takes the register about 30 ns before such a word can arrive, so no test reaches it. At the top, four survive:
   - 3, in a packer's ready, which changes only when a beat is accepted and not what is sent;
   - 4, the grid macro's enable stuck at 1, which adds reads that nothing uses;
