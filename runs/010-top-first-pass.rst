@@ -69,3 +69,45 @@ after the route's repair, on scan inputs and clock-gate enables of
 
 Not run here: the top's own chains were not shifted on this database, and the
 lane pins' arrival was not read after global route.
+
+Detailed routing
+----------------
+
+Detailed routing then ran for 2 h 20 min on 8 threads and was stopped by hand,
+with no routed database written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - violations after it
+     - time
+   * - 0
+     - 9,355 (1,635 M2 end-of-line keep-out, 1,301 M3 short)
+     - 35 min
+   * - 1
+     - 1,685
+     - 48 min
+   * - 2
+     - 1,418
+     - 23 min
+   * - 3
+     - 135
+     - 15 min
+   * - 4
+     - 42
+     - 5 min
+   * - 5 and 6
+     - 31
+     - 2 min each
+   * - 7
+     - stopped after 12 min
+     - n/a
+
+All 31 that stayed are on M3 and each touches VDD or VSS (19 shorts, 12
+spacing): 24 lie within 20 um of the die's east edge (x 197 to 209 um) and 7 at
+its west edge (x 2 to 3 um), where the strips' pins and the supply's via stacks
+from the rails up to M7 share the same M3 tracks. The stacks need room kept
+from the pin columns, or a different cut pitch, before the next attempt. The
+top therefore has no GDS, no whole sign-off run and no flat timing in this
+pass.
