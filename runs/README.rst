@@ -155,12 +155,12 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
    * - 010
      - 7688484
      - top
-     - global route and repair
+     - global route and repair; detailed route stopped at 31 violations
      - +1.5
      - 0.0
      - -124.7 (FF)
      - 0
-     - not run
+     - 31 (router, stopped)
      - n/a
      - 21,918 own after the tree
      - n/a
