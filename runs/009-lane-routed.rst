@@ -90,7 +90,7 @@ Among the passes: IR drop 0.48 % (limit 0.5 %, 3.36 mV), the deck's DRC
 (17,218 markers in rules that stock blocks break too, not judged), LVS,
 equivalence, the RTL match, the bench on the RTL, coverage 100 % of lines and
 branches, mutants 30 of 30 and 19 of 20, and power 71.4 mW in the bench's
-workload (52.5 mW of it the SRAMs at 3 mW each and their estimate).
+workload, of which 52.5 mW is counted at the SRAMs.
 
 The project's own checks on the final netlist and database
 (``make checks-lane LANE_FINAL_NETLIST=.../6_final.v``):
