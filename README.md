@@ -36,7 +36,7 @@ routing was stopped, so it has no GDS and no whole run yet.
 | routing layers | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with 4 spacing violations at the stacked SRAMs; top globally routed on M2 to M7 without overflow | 009; 010 |
 | static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.48% at sign-off; top not run | 009 |
 | withdrawn `fakeram_256x128` | none in any netlist | none in the lane's and the top's synthesized netlists | CI, c7fb2e8 |
-| scan | nine chains a level, full scan, clock gating | lane 9 chains, 8,121 scan flops, regrouped by clock leaf after the tree; top 9 chains, 4,775 scan flops ahead of the lanes' chains; scan shift simulation passed on the lane's clock-tree database of run 007 and on the top's placed database with its segment | 008; 010 |
+| scan | nine chains a level, full scan, clock gating | lane 9 chains, 8,121 scan flops, regrouped by clock leaf after the tree; top 9 chains, 4,775 scan flops ahead of the lanes' chains; scan shift simulation passed through every chain of the routed lane (run 009) and of the top's placed database with its segment | 009; 010 |
 | lane size | plan 28,000 cells (requirements' estimate) | 53,133 cells at `STRIP_ROWS` = 8 | 008, 9b3e134 |
 | top's own size | plan 13,000 cells | 14,470 cells synthesized | 010, 7688484 |
 | mutants | 26 of 30 and 14 of 20 | lane 30 and 19, top 26 and 19 | dca96ac |
