@@ -73,8 +73,8 @@ lane pins' arrival was not read after global route.
 Detailed routing
 ----------------
 
-Detailed routing then ran for 2 h 20 min on 8 threads and was stopped by hand,
-with no routed database written:
+Detailed routing then ran for 2 h 20 min on 8 threads and was stopped in its
+seventh round, with no routed database written:
 
 .. list-table::
    :header-rows: 1
