@@ -1,8 +1,8 @@
 # Threads of each level's OpenROAD runs. Results repeat exactly only at the same count, which the synthesis digest
-# holds, so a change reruns the level. The top runs beside the lane's detailed route, 14 threads in all.
+# holds, so a change reruns the level. The top's runs are the longest once the lane is done.
 NUM_CORES ?= 8
 lane_NUM_CORES ?= $(NUM_CORES)
-top_NUM_CORES ?= 6
+top_NUM_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 BUILD := build/flow
@@ -48,12 +48,12 @@ $$($(1)_STAMPS)/detail.sum: $$($(1)_STAMPS)/place.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$<
 $$($(1)_STAMPS)/cts.sum: $$($(1)_STAMPS)/detail.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< --section $$($(1)_CONFIG) "CLOCK TREE AND REPAIR" \
-	  $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
+	  $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl $$($(1)_CTS_SCRIPTS)
 $$($(1)_STAMPS)/grt.sum: $$($(1)_STAMPS)/cts.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< --section $$($(1)_CONFIG) ROUTING \
 	  $(SCRIPTS)/grt_layers.tcl
 $$($(1)_STAMPS)/route.sum: $$($(1)_STAMPS)/grt.sum FORCE
-	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$<
+	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< $$($(1)_ROUTE_SCRIPTS)
 $$($(1)_STAMPS)/eco.sum: $$($(1)_STAMPS)/route.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_layers.tcl
 $$($(1)_STAMPS)/final.sum: $$($(1)_STAMPS)/eco.sum FORCE

@@ -82,6 +82,12 @@ export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 60 -repair_c
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(D2C_SCRIPTS)/grt_layers.tcl
+# Run 013 left 42 pins over the 320 ps slew limit at the slow corner after detailed routing (0.401 ns at worst),
+# where the routed wires came out longer than the global route's. Repair at global route keeps a fifth in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+# The stack keep-outs also kept out fill, and the rows' wells broke under them (run 013): they go before fill.
+export PRE_FILLCELL_TCL = $(D2C_SCRIPTS)/top_fill_pre.tcl
 
 # FINISHING
 # The lanes' layout comes from the lane's own run. rules.mk passes its path, which a test of the merge may replace.

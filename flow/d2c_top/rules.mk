@@ -3,6 +3,11 @@ TOP_MODULES := d2c_top d2c_skid d2c_pack d2c_fifo d2c_merge d2c_ring_node d2c_to
   d2c_reset_sync d2c_sync d2c_clock_gate
 TOP_RTL ?= $(patsubst %,rtl/%.sv,$(TOP_MODULES))
 
+# The top's clock-tree and fill hooks join the digests of the stages that run them, so an edit reruns only those.
+top_CTS_SCRIPTS := $(SCRIPTS)/top_cts_pre.tcl $(SCRIPTS)/top_cts_post.tcl $(SCRIPTS)/top_lanes.tcl \
+  $(SCRIPTS)/top_scan_chains.tcl
+top_ROUTE_SCRIPTS := $(SCRIPTS)/top_fill_pre.tcl
+
 $(eval $(call level,top,d2c_top,$(TOP_RTL)))
 
 # LANE VIEWS
@@ -15,7 +20,7 @@ lane_view_source_final := 6_final
 LANE_DB ?= $(lane_RESULTS)/$(lane_view_source_$(LANE_VIEW_STAGE)).odb
 LANE_VIEWS ?= $(abspath $(BUILD)/d2c_top/lane)
 LANE_VIEW_FILES := $(LANE_VIEWS)/d2c_lane.lef $(LANE_VIEWS)/d2c_lane_slow.lib $(LANE_VIEWS)/d2c_lane_fast.lib \
-  $(LANE_VIEWS)/d2c_lane_typical.lib
+  $(LANE_VIEWS)/d2c_lane_typical.lib $(LANE_VIEWS)/d2c_lane_slow.clock
 
 $(lane_RESULTS)/$(lane_view_source_$(LANE_VIEW_STAGE)).odb: $(lane_STAMPS)/$(LANE_VIEW_STAGE).done ;
 
@@ -23,7 +28,7 @@ $(lane_RESULTS)/$(lane_view_source_$(LANE_VIEW_STAGE)).odb: $(lane_STAMPS)/$(LAN
 # are written from the lane's func constraints, where test_mode holds the reset bypass out of the paths.
 $(LANE_VIEWS)/d2c_lane_%.lib: $(LANE_DB) $(SCRIPTS)/views.tcl $(CONSTRAINTS)/d2c_lane.func.sdc \
   flow/d2c_lane/config.mk
-	@rm -f $@ $(if $(filter slow,$*),$(LANE_VIEWS)/d2c_lane.lef)
+	@rm -f $@ $(LANE_VIEWS)/d2c_lane_$*.clock $(if $(filter slow,$*),$(LANE_VIEWS)/d2c_lane.lef)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/d2c_lane/config.mk) \
 	  WORK_HOME=$(top_WORK)/lane_views NUM_CORES=$(NUM_CORES) CORNERS=$* run \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
@@ -35,15 +40,19 @@ $(LANE_VIEWS)/d2c_lane_%.lib: $(LANE_DB) $(SCRIPTS)/views.tcl $(CONSTRAINTS)/d2c
 $(LANE_VIEWS)/d2c_lane.lef: $(LANE_VIEWS)/d2c_lane_slow.lib
 	@test -s $@
 
+# The slow session also writes the lane's clock insertion delay, which the top's tree aims its lanes at.
+$(LANE_VIEWS)/d2c_lane_slow.clock: $(LANE_VIEWS)/d2c_lane_slow.lib
+	@test -s $@
+
 .PHONY: top-lane-views
 top-lane-views: $(LANE_VIEW_FILES)
 
 # TOP INPUTS
-# The template's stage digests name the lane's scripts. The top's own scripts and the lane views are hashed here, and
-# that hash joins the synthesis digest, so a change to any of them reruns the top from synthesis.
+# The template's stage digests name the lane's scripts. The top's floorplan and placement scripts and the lane views
+# are hashed here, and that hash joins the synthesis digest, so a change to any of them reruns the top from synthesis.
 TOP_SCRIPTS := $(SCRIPTS)/top_outline.py $(SCRIPTS)/top_lanes.tcl $(SCRIPTS)/top_floorplan.tcl $(SCRIPTS)/top_pdn.tcl \
-  $(SCRIPTS)/top_keepouts.tcl $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_layer_rc.tcl $(SCRIPTS)/top_place_post.tcl $(SCRIPTS)/top_check_placed.tcl $(SCRIPTS)/check_constraints.tcl \
-  $(SCRIPTS)/top_scan_chains.tcl $(SCRIPTS)/top_cts_pre.tcl $(SCRIPTS)/top_cts_post.tcl
+  $(SCRIPTS)/top_keepouts.tcl $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_layer_rc.tcl $(SCRIPTS)/top_place_post.tcl \
+  $(SCRIPTS)/top_check_placed.tcl $(SCRIPTS)/check_constraints.tcl $(SCRIPTS)/top_scan_chains.tcl
 
 $(top_STAMPS)/inputs.sum: $(LANE_VIEW_FILES) FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $@ $(TOP_SCRIPTS) $(LANE_VIEW_FILES)

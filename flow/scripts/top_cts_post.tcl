@@ -56,14 +56,6 @@ proc lane_slacks {inst} {
   return $slacks
 }
 
-# The worst of the four slacks once the lane's clock moves later by shift ps. Paths into the lane gain setup
-# and lose hold, and paths out of it the reverse.
-proc shifted_slack {slacks shift} {
-  dict with slacks {
-    return [expr {min($input_setup + $shift, $input_hold - $shift, $output_setup - $shift, $output_hold + $shift)}]
-  }
-}
-
 # Delay buffers ahead of a clock driver, numbered on from those it already has. add_buffer comes from
 # top_cts_pre.tcl, which the same session sources first.
 proc lengthen {name driver count} {
@@ -180,54 +172,10 @@ detailed_placement
 estimate_parasitics -placement
 utl::info FLW 817 "$moved gated tree roots moved beside their clock gates"
 
-# TAP BALANCE
-# The far stretches of the west strip arrive late on the trunk, and the east strip's registers late below its deep
-# gated trees. Every clk tap gets delay buffers ahead of it until the median arrival of its registers meets the
-# latest tap's, one buffer first to measure what a buffer adds there.
-sta::worst_slack_cmd max
-set clock_taps {}
-foreach inst [$block getInsts] {
-  if {![string match clock_tap_* [$inst getName]] || [$inst getName] eq "clock_tap_ring"} continue
-  set pins [registers_below [[$inst findITerm Y] getNet]]
-  if {![llength $pins]} continue
-  dict set clock_taps $inst [list $pins [median [arrivals $pins]]]
-}
-set tap_target [tcl::mathfunc::max {*}[lmap {inst entry} $clock_taps {lindex $entry 1}]]
-set first {}
-dict for {inst entry} $clock_taps {
-  if {$tap_target - [lindex $entry 1] > 10} {
-    lengthen [$inst getName] $inst 1
-    dict set first $inst 1
-  }
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-dict for {inst entry} $clock_taps {
-  if {![dict exists $first $inst]} continue
-  lassign $entry pins before
-  set step [expr {[median [arrivals $pins]] - $before}]
-  set count [expr {$step > 0 ? max(1, round(($tap_target - $before) / $step)) : 1}]
-  lengthen [$inst getName] $inst [expr {$count - 1}]
-}
-detailed_placement
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-dict for {inst entry} $clock_taps {
-  lassign $entry pins before
-  set times [lsort -real [arrivals $pins]]
-  utl::info FLW 824 [format "%s: %d registers from %.0f to %.0f ps, median %.0f ps (%.0f before), %d delay buffers" \
-    [$inst getName] [llength $times] [lindex $times 0] [lindex $times end] [median $times] $before \
-    [expr {[dict exists $::clock_delays [$inst getName]] ? [dict get $::clock_delays [$inst getName]] : 0}]]
-}
-
 # LANE CLOCK BRANCH
 # The lanes get a branch of their own from the clk port, a trunk north and south along the west edge with one buffer
-# at each lane's height. Each lane's clk pin has a driver of its own beside it, since the placed lane's view gives
-# the pin the whole unbuffered clock net as load. The lanes are aimed at the common arrival that gives the best of
-# the worst setup and hold slack over all lanes, each lane's slack moved linearly from its arrival on the bare
-# branch. The slack comes through the lanes' Liberty arcs, so it counts whatever clock latency the view holds. Each
-# lane reaches that arrival through a chain of delay buffers ahead of its driver. A net of the register tree with
-# the right arrival would lie far from the lanes and slow every register below it.
+# at each lane's height. Each lane's clk pin has a driver of its own beside it, since the lane's view gives the pin
+# the whole unbuffered clock net as load.
 set root [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set west_x [expr {[$port_box xMax] + 2 * $dbu}]
@@ -267,46 +215,79 @@ dict for {side items} $lanes_by_side {
 }
 set lanes [dict keys $taps]
 
-# COMMON AIM
+# LANE INSERTION DELAY
+# The lane's views carry, beside each Liberty file, the mean clock arrival at the lane's registers from its clk pin,
+# measured on the lane's database at that corner. The arrivals here are the slow corner's.
+set insertion_file $::env(D2C_LANE_VIEWS)/d2c_lane_slow.clock
+if {![file exists $insertion_file]} {
+  utl::error FLW 827 "the lane's clock insertion file $insertion_file is missing"
+}
+set lane_insertion ""
+set stream [open $insertion_file]
+while {[gets $stream line] >= 0} {
+  if {[lindex $line 0] eq "clk"} { set lane_insertion [lindex $line 2] }
+}
+close $stream
+if {$lane_insertion eq "" || ![string is double -strict $lane_insertion]} {
+  utl::error FLW 828 "no clk insertion delay in $insertion_file"
+}
+
+# TAP BALANCE AND THE LANES' AIM
+# The top's registers and the lanes' registers are to meet one clock arrival, since the port budgets of each level
+# count from its own registers' mean arrival. The far stretches of the west strip arrive late on the trunk, and the
+# east strip's registers late below its deep gated trees. The common arrival is the latest tap's median, or the
+# latest lane's registers on the bare branch if that is later, since no lane can be clocked earlier than its branch
+# allows. Every clk tap gets delay buffers ahead of it until the median arrival of its registers meets it, one
+# buffer first to measure what a buffer adds there, and every lane's clk pin gets them until the pin stands the
+# lane's insertion delay ahead of it. Run 013 aimed the lanes at the best predicted slack over their pins instead,
+# which left the lanes' registers 63 to 89 ps after the top's at the slow corner and missed hold into the lanes.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+set clock_taps {}
+foreach inst [$block getInsts] {
+  if {![string match clock_tap_* [$inst getName]] || [$inst getName] eq "clock_tap_ring"} continue
+  set pins [registers_below [[$inst findITerm Y] getNet]]
+  if {![llength $pins]} continue
+  dict set clock_taps $inst [list $pins [median [arrivals $pins]]]
+}
 set measured {}
 foreach inst $lanes {
-  dict set measured $inst [list [lane_slacks $inst] [clock_arrival [$inst getName]/clk]]
+  dict set measured $inst [clock_arrival [$inst getName]/clk]
 }
-set arrivals [lmap inst $lanes {lindex [dict get $measured $inst] 1}]
-set earliest [tcl::mathfunc::min {*}$arrivals]
-set latest [tcl::mathfunc::max {*}$arrivals]
-set target ""
-for {set time $earliest} {$time <= $latest + 1500} {set time [expr {$time + 5}]} {
-  set score 1e6
-  dict for {inst entry} $measured {
-    lassign $entry slacks arrival
-    set score [expr {min($score, [shifted_slack $slacks [expr {$time - $arrival}]])}]
-  }
-  if {$target eq "" || $score > $target_score} {
-    set target $time
-    set target_score $score
-  }
-}
-utl::info FLW 810 [format "lane clk pins at %.0f to %.0f ps on the bare branch, aimed at %.0f ps for a predicted\
-  worst lane slack of %.0f ps" $earliest $latest $target $target_score]
+set bare [dict values $measured]
+set tap_latest [tcl::mathfunc::max {*}[lmap {inst entry} $clock_taps {lindex $entry 1}]]
+set lane_latest [expr {[tcl::mathfunc::max {*}$bare] + $lane_insertion}]
+set tap_target [expr {max($tap_latest, $lane_latest)}]
+set target [expr {$tap_target - $lane_insertion}]
+utl::info FLW 810 [format "common clock arrival %.0f ps (latest tap %.0f, latest lane on the bare branch %.0f);\
+  lane insertion %.0f ps, so lane clk pins aimed at %.0f ps (bare %.0f to %.0f)" $tap_target $tap_latest \
+  $lane_latest $lane_insertion $target [tcl::mathfunc::min {*}$bare] [tcl::mathfunc::max {*}$bare]]
 
-# DELAY CHAINS
-# Every lane short of the aim first gets one delay buffer, which measures the delay a buffer adds there, and then
-# as many more as the rest of its shift needs.
 set first {}
+dict for {inst entry} $clock_taps {
+  if {$tap_target - [lindex $entry 1] > 10} {
+    lengthen [$inst getName] $inst 1
+    dict set first $inst 1
+  }
+}
 foreach inst $lanes {
-  if {$target - [lindex [dict get $measured $inst] 1] > 10} {
+  if {$target - [dict get $measured $inst] > 10} {
     lengthen [$inst getName] [dict get $taps $inst] 1
     dict set first $inst 1
   }
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+dict for {inst entry} $clock_taps {
+  if {![dict exists $first $inst]} continue
+  lassign $entry pins before
+  set step [expr {[median [arrivals $pins]] - $before}]
+  set count [expr {$step > 0 ? max(1, round(($tap_target - $before) / $step)) : 1}]
+  lengthen [$inst getName] $inst [expr {$count - 1}]
+}
 set chains {}
 foreach inst $lanes {
-  set before [lindex [dict get $measured $inst] 1]
+  set before [dict get $measured $inst]
   set count 0
   if {[dict exists $first $inst]} {
     set step [expr {[clock_arrival [$inst getName]/clk] - $before}]
@@ -315,7 +296,132 @@ foreach inst $lanes {
   }
   dict set chains $inst $count
 }
+detailed_placement
 estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {inst entry} $clock_taps {
+  lassign $entry pins before
+  set times [lsort -real [arrivals $pins]]
+  utl::info FLW 824 [format "%s: %d registers from %.0f to %.0f ps, median %.0f ps (%.0f before), %d delay buffers" \
+    [$inst getName] [llength $times] [lindex $times 0] [lindex $times end] [median $times] $before \
+    [expr {[dict exists $::clock_delays [$inst getName]] ? [dict get $::clock_delays [$inst getName]] : 0}]]
+}
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period (50 ps) of the mean clock arrival of the
+# level's registers. In run 013, 19 of 378 sat below the east tap's early branches, up to 113 ps ahead of the mean.
+# Each port register of clk more than 25 ps early gets a chain of delay buffers of its own on its clock pin, one
+# buffer first to measure the step, until it meets the mean. Those more than 25 ps late are reported.
+proc top_clk_arrivals {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[clock_port [$clock_pin getNet]] ne "clk"} continue
+    set time [clock_arrival [$inst getName]/CLK]
+    if {$time ne ""} { lappend times $time }
+  }
+  return $times
+}
+# The registers that a port reaches through logic alone, searching at most 256 cells from it.
+proc port_path_registers {bterm} {
+  set found {}
+  set visited {}
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set waiting [list [$bterm getNet]]
+  while {[llength $waiting] && [dict size $visited] < 256} {
+    set waiting [lassign $waiting net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $visited [$inst getName]]} continue
+      dict set visited [$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        if {![string match ICG* [$master getName]]} { lappend found $inst }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} { lappend waiting [$other getNet] }
+      }
+    }
+  }
+  return $found
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match s_depth_* [$bterm getName]] && ![string match m_color_* [$bterm getName]]} continue
+  foreach inst [port_path_registers $bterm] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [clock_port [$clock_pin getNet]] ne "clk"} continue
+    dict set port_registers [$inst getName] $clock_pin
+  }
+}
+if {![dict size $port_registers]} {
+  utl::error FLW 829 "no register of clk lies on a path of the s_depth or m_color ports"
+}
+set times [top_clk_arrivals]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set early {}
+set late 0
+dict for {name clock_pin} $port_registers {
+  set time [clock_arrival $name/CLK]
+  if {$time eq ""} continue
+  if {$time < $mean - 25} { dict lappend early [[$clock_pin getNet] getName] [list $clock_pin $time] }
+  if {$time > $mean + 25} { incr late }
+}
+proc extend_port_chain {group iterms} {
+  global port_chain_lengths
+  set number [expr {[dict exists $port_chain_lengths $group] ? [dict get $port_chain_lengths $group] : 0}]
+  dict set port_chain_lengths $group [expr {$number + 1}]
+  set box [[[lindex $iterms 0] getInst] getBBox]
+  set buffer [add_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_clock_delay_${group}_$number \
+    [$box xMin] [$box yMin] [[lindex $iterms 0] getNet]]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+set ::port_chain_lengths {}
+set groups {}
+set group 0
+dict for {net_name members} $early {
+  set iterms [lmap member $members {lindex $member 0}]
+  set before [median [lmap member $members {lindex $member 1}]]
+  dict set groups $group [list $iterms $before]
+  extend_port_chain $group $iterms
+  incr group
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {group entry} $groups {
+  lassign $entry iterms before
+  set pins [lmap iterm $iterms {format "%s/CLK" [[$iterm getInst] getName]}]
+  set step [expr {[median [arrivals $pins]] - $before}]
+  set count [expr {$step > 0 ? max(1, round(($mean - $before) / $step)) : 1}]
+  for {set index 1} {$index < $count} {incr index} {
+    extend_port_chain $group $iterms
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set times [top_clk_arrivals]
+set mean_after [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set worst 0
+dict for {name clock_pin} $port_registers {
+  set time [clock_arrival $name/CLK]
+  if {$time ne "" && abs($time - $mean_after) > $worst} { set worst [expr {abs($time - $mean_after)}] }
+}
+utl::info FLW 830 [format "%d port registers of clk, mean register arrival %.0f ps; %d early ones on %d clock nets\
+  delayed by %d buffers, %d more than 25 ps late; now at most %.0f ps from the mean of %.0f ps" \
+  [dict size $port_registers] $mean [tcl::mathop::+ 0 {*}[lmap {net members} $early {llength $members}]] \
+  [dict size $groups] [tcl::mathop::+ 0 {*}[dict values $::port_chain_lengths]] $late $worst $mean_after]
 
 # CLOCK ARRIVALS
 # The lanes' clk pins against the top's own registers, before repair. Arrivals are read from the timer's paths, so
@@ -336,15 +442,17 @@ dict for {clock times} $register_arrivals {
     utl::error FLW 805 "no register of the top is clocked by $clock"
   }
   set times [lsort -real $times]
-  utl::info FLW 806 [format "%s: %d registers, arrival %.0f to %.0f ps, median %.0f ps" $clock [llength $times] \
-    [lindex $times 0] [lindex $times end] [lindex $times [expr {[llength $times] / 2}]]]
+  utl::info FLW 806 [format "%s: %d registers, arrival %.0f to %.0f ps, median %.0f ps, mean %.0f ps" $clock \
+    [llength $times] [lindex $times 0] [lindex $times end] [lindex $times [expr {[llength $times] / 2}]] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 foreach inst $lanes {
   set name [$inst getName]
   set slacks [lane_slacks $inst]
-  utl::info FLW 807 [format "%s clk arrival %.0f ps after %d delay buffers, ring_clk %.0f ps, worst slack %.0f ps" \
-    $name [clock_arrival $name/clk] [dict get $chains $inst] [clock_arrival $name/ring_clk] \
-    [shifted_slack $slacks 0]]
+  set arrival [clock_arrival $name/clk]
+  utl::info FLW 807 [format "%s clk arrival %.0f ps after %d delay buffers, registers at about %.0f ps, ring_clk\
+    %.0f ps, worst pin slack %.0f ps" $name $arrival [dict get $chains $inst] [expr {$arrival + $lane_insertion}] \
+    [clock_arrival $name/ring_clk] [tcl::mathfunc::min {*}[dict values $slacks]]]
   utl::info FLW 809 [format "%s inputs setup %.0f hold %.0f ps, outputs setup %.0f hold %.0f ps" $name \
     {*}[dict values $slacks]]
 }

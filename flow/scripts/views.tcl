@@ -50,6 +50,44 @@ file mkdir $views
 write_timing_model -library_name ${design}_$view_corner $views/${design}_$view_corner.lib
 utl::info FLW 953 "wrote $views/${design}_$view_corner.lib from [file tail $source]"
 
+# CLOCK INSERTION
+# The mean, least and greatest clock arrival at the registers from each clock's port at this corner, in ps, beside
+# the Liberty file: the Liberty arcs hold the latency, but not where the registers' clock lands, which the next level
+# balances its own registers against. SRAM clock pins and clock gates are left out.
+sta::worst_slack_cmd max
+set insertion_file $views/${design}_$view_corner.clock
+set stream [open $insertion_file w]
+puts $stream "# clock registers mean_ps least_ps greatest_ps, at the $view_corner corner, written by views.tcl from\
+  [file tail $source]"
+set written 0
+foreach clock [all_clocks] {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set latest ""
+    while {[$paths has_next]} {
+      set time [[$paths next] arrival]
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+    if {$latest ne ""} { lappend times [expr {$latest * 1e12}] }
+  }
+  if {![llength $times]} continue
+  puts $stream [format "%s %d %.1f %.1f %.1f" [get_name $clock] [llength $times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times]]
+  incr written
+}
+close $stream
+if {!$written} {
+  utl::error FLW 956 "no register clock arrival could be read for $insertion_file"
+}
+utl::info FLW 957 "wrote $insertion_file"
+
 # The abstract does not depend on the corner, so only the slow session writes it.
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
