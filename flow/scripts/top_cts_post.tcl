@@ -243,9 +243,12 @@ if {$lane_insertion eq "" || ![string is double -strict $lane_insertion]} {
 # which left the lanes' registers 63 to 89 ps after the top's at the slow corner and missed hold into the lanes.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+# The builder clones a tap whose sinks lie far apart (clone_1_clock_tap_east drove the register block's gates in the
+# north strip), and the clone hangs from the trunk beside the tap, so it is balanced as a tap of its own.
 set clock_taps {}
 foreach inst [$block getInsts] {
-  if {![string match clock_tap_* [$inst getName]] || [$inst getName] eq "clock_tap_ring"} continue
+  set name [$inst getName]
+  if {![regexp {^(clone_[0-9]+_)?clock_tap_} $name] || [string match *clock_tap_ring $name]} continue
   set pins [registers_below [[$inst findITerm Y] getNet]]
   if {![llength $pins]} continue
   dict set clock_taps $inst [list $pins [median [arrivals $pins]]]

@@ -185,6 +185,9 @@ foreach iterm $ring_sinks {
   $iterm connect [[$ring_tap findITerm Y] getNet]
 }
 
+# From one channel to the next the spine wire runs round the lane through the west strip, over 200 um, and in run
+# 014 the next buffer saw 377 ps of slew at the slow corner. A repeater in the west strip, at each lane's middle,
+# halves that wire.
 set previous $ring_net
 set above [[$block getDieArea] yMax]
 foreach index [lsort -integer [dict keys $lanes]] {
@@ -197,6 +200,10 @@ foreach index [lsort -integer [dict keys $lanes]] {
   $pin disconnect
   $pin connect $previous
   set above [$box yMin]
+  if {$index == [tcl::mathfunc::max {*}[dict keys $lanes]]} break
+  set repeater [add_buffer $trunk_master clock_spine_ring_west_$index $west_x \
+    [expr {([$box yMin] + [$box yMax]) / 2}] $previous]
+  set previous [[$repeater findITerm Y] getNet]
 }
 utl::info FLW 826 "[llength $ring_sinks] ring clock sinks on clock_tap_ring, the lanes' ring_clk pins on a spine"
 
