@@ -192,6 +192,14 @@ lane-image-routed:
 	  openroad -no_init -exit $(SCRIPTS)/layout_image.tcl
 	@test -s runs/img/d2c_lane_routed.png
 
+# The routed top, its signal wires on M2 to M7 around and over the six lanes.
+.PHONY: top-image-routed
+top-image-routed:
+	D2C_IMAGE_ROUTING=1 D2C_IMAGE_DB=$(top_RESULTS)/6_final.odb D2C_IMAGE_PNG=runs/img/d2c_top_routed.png \
+	  D2C_IMAGE_RESOLUTION=1.2 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg \
+	  openroad -no_init -exit $(SCRIPTS)/layout_image.tcl
+	@test -s runs/img/d2c_top_routed.png
+
 .PHONY: FORCE
 FORCE:
 
