@@ -194,13 +194,27 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - 83.5% with the lanes
      - 7.4% at global route
      - 013-top-second-pass
+   * - 014
+     - 940eb13
+     - top
+     - sign-off run (fill, GDS; ECO stopped on DRT-1231)
+     - +2.6 (sign-off)
+     - 0.0
+     - +0.2 (SS, sign-off)
+     - 0
+     - 0 (392 of 1,958 windows)
+     - n/a
+     - 34,097 with taps
+     - 83.5% with the lanes
+     - 7.5%
+     - 014-top-third-pass
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by ``signoff run --record`` (run 012 for the lane).
+sign-off run, written by ``signoff run --record`` (run 012 for the lane, run 014 for the top).
 
-The top's whole sign-off run of run 013 is in its record, with its misses in
-``signoff/pending``. The lane's whole sign-off run of run 012 ended in SIGNOFF FAIL with 23 checks
+The top's whole sign-off run of run 014 is in its record, with its misses in
+``signoff/pending`` (``signoff.csv`` holds its figures). The lane's whole sign-off run of run 012 ended in SIGNOFF FAIL with 23 checks
 passed. Its one miss of the design is port skew (51.7 ps against 50, one
 register), which stands in ``signoff/pending``. The four other failures were
 run 009's pending rows, under which nothing fails any more; they were removed.

@@ -22,27 +22,36 @@ Figures come from the runs named, at the commit given in the runs table
 (`runs/README.rst`). Nothing is signed off yet. The lane was rebuilt from
 synthesis, routed to GDS with no router violation, mended by the ECO stage
 and given a whole `signoff run` (run 012). Its one remaining miss, port skew
-of 51.7 ps against 50 at one register, is in `signoff/pending`. The top (run 013) was rebuilt on the lane's clock-tree
-views with a clock trunk of its own, routed with no router violation, finished
-to GDS without its ECO (which did not finish) and given a whole `signoff run`,
-checked on the lane's final views. Its misses are in `signoff/pending`: hold
-at the lane pins (-28.2 ps at FF), slew at 42 pins, port skew, n-wells left
-without fill under the strips' supply stacks, and the rewired scan inputs of
-the first lane in the equivalence checks.
+of 51.7 ps against 50 at one register, is in `signoff/pending`. The top (run
+014) was rebuilt on the lane's final views, with its registers and the lanes'
+registers aimed at one clock arrival, and routed with no router violation.
+Its ECO stage stopped in detailed routing on DRT-1231, so the top was finished
+from the router's database outside the make targets, as in run 013. Its
+whole `signoff run` passes setup and hold at every corner, DRC (on the
+windows it draws), LVS and IR drop. Its misses are in `signoff/pending`: slew at 6 pins at the slow corner,
+port skew 0.3 ps over at one register, and the rewired scan inputs of the
+first lane in the equivalence checks, which the sign-off tool cannot name.
+Flat timing across the levels misses hold by 37 ps on lane-to-top paths.
+
+![routed top](runs/img/d2c_top_routed.png)
+
+The routed top (run 014): the six lanes in one column, the input skids in the
+west strip, packing, FIFOs and merge in the east strip, and the ring node in
+the north strip.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +3.6 ps at sign-off; top met at sign-off at every corner | 012, 5e3779a; 013, d2a762c |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +7.8 ps at sign-off; top -28.2 ps at sign-off on 48 lane-pin endpoints, built on the lane's clock-tree views | 012; 013 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +3.6 ps at sign-off; top +2.6 ps at sign-off, and +0.8 ps in flat timing | 012, 5e3779a; 014, 940eb13 |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +7.8 ps at sign-off; top +2.3 ps at FF and +0.2 ps at SS at sign-off, but -32.5 ps at FF and -37.0 ps at SS in flat timing on lane-to-top paths | 012; 014 |
 | row time (`row_cycles`) | at most 1,440 cycles | 1,360 (lane and top benches) | bench `workload`, 43f1743 |
 | z-test loop (`ztest_loop_cycles`) | at most 4 cycles | 4 | every lane run, 43f1743 |
-| SLVT share | at most 28% of cells at each level | lane 7.1% in the final netlist, top 7.4% after global route | 012; 013 |
+| SLVT share | at most 28% of cells at each level | lane 7.1%, top 7.5%, both in the final netlists | 012; 014 |
 | lane outline | about 1.4:1 at 56% starting utilization | die 188.78 x 136.08 um (25,690 um2, 1.39:1), core 186.62 x 133.92 um (24,993 um2), 55.7% placed and 58.4% finished | 008, 012 |
 | top channels | at most 12 um | 10.03 um, all five | 006, c7fb2e8 |
-| routing layers | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6, top on M2 to M7, both with no violation at sign-off | 012; 013 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.44% (3.1 mV) at sign-off; top passed at sign-off, fed at the bump points | 012; 013 |
+| routing layers | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6, top on M2 to M7, both with no violation at sign-off | 012; 014 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.44% (3.1 mV) at sign-off; top 1.41% on VDD and 2.49% on VSS at sign-off, fed at the bump points | 012; 014 |
 | withdrawn `fakeram_256x128` | none in any netlist | none in the lane's and the top's synthesized netlists | CI |
-| scan | nine chains a level, full scan, clock gating | lane 9 chains, 8,121 scan flops, regrouped by clock leaf after the tree; top 9 chains through its segment and lanes 0 to 5, 53,501 registers, shifted through every chain of both final netlists | 012; 013 |
+| scan | nine chains a level, full scan, clock gating | lane 9 chains, 8,121 scan flops, regrouped by clock leaf after the tree; top 9 chains through its segment and lanes 0 to 5, 53,501 registers, shifted through every chain of both final netlists | 012; 014 |
 | lane size | plan 28,000 cells (requirements' estimate) | 53,133 cells at `STRIP_ROWS` = 8 | 012 |
 | top's own size | plan 13,000 cells | 14,470 cells synthesized | 010, 7688484 |
 | mutants | 26 of 30 and 14 of 20 | lane 30 and 19, top 26 and 19 | 43f1743 |
@@ -66,15 +75,22 @@ Done:
 - the lane and top benches, passing against the model with both figures printed, and at gate level from random starts;
 - the constraints by level and mode, and both flows through scan, clock trees and global route on the designed floorplans;
 - the lane to GDS with the scripted ECO stage, and its whole `signoff run`;
+- the top to GDS on the lane's final views, with its registers and the lanes' registers aimed at one clock arrival, and its whole `signoff run` (run 014), which passes setup, hold, DRC, LVS and IR drop;
 - the project's own checks: scan shift through every chain, four-state reset simulation, flat timing and clock arrival across the hierarchy, utilization, SLVT share and the withdrawn shape;
 - CI running the function checks with mutants and coverage, the lane through global placement, and the early sign-off at both levels.
 
 Open:
 
 - the lane's port skew at one register, listed in `signoff/pending`;
-- the top's misses at sign-off (run 013), listed in `signoff/pending`, and a rerun of the top on the lane's final views;
-- the top's ECO stage, whose detailed route did not finish, so `make top-final` stops there and run 013 was finished outside the make targets;
-- the flat timing and clock-arrival checks across the levels, and the top's hand-off views.
+- the top's misses at sign-off (run 014), listed in `signoff/pending`: slew at 6 pins and port skew at one late register, both at the slow corner;
+- the top's ECO stage, whose detailed route stopped on DRT-1231 (run 014), so `make top-final` stops there and runs 013 and 014 were finished outside the make targets;
+- flat timing across the levels (hold -37.0 ps on lane-to-top paths) and the clock-arrival check (lanes 0 and 5 about 56 ps ahead of the top's registers), and the top's hand-off views.
+
+The equivalence and RTL checks of the top cannot name the nine scan inputs of
+`u_lane0`, which the top's chains are rewired to after synthesis, because
+`[[inserted]]` takes ports only. Those two items stand in `signoff/pending`
+with a reason that starts with `tool:`, and the scan shift simulation through
+every chain (`make checks-top`) stands in for them.
 
 Known weaknesses, listed rather than hidden:
 
@@ -88,7 +104,10 @@ Known weaknesses, listed rather than hidden:
 - `s_depth_tready` is its flop gated by the synchronized core reset, so one gate stands between the flop and the port.
 - The top's benches never set `test_mode`, so the top's reset bypass is covered only by the lane's bench.
 - Flat timing leaves out the wire between the top's driver and each lane pin, because `sta` does not join a net's two SPEFs at the pin.
-- The ECO stage swaps Vt and adds hold buffers only. It does not resize or reroute for setup.
+- The ECO stage swaps Vt and adds hold buffers only. It does not resize or reroute for setup, and it does not repair slew.
+- The top's tree aims its lanes by placement estimates. After routing the lanes' clock pins came about 50 ps earlier against the top's registers than planned, which flat timing shows as hold misses on lane-to-top paths. Sign-off, which reads the lanes by their Liberty views, does not show them.
+- The ring clock reaches the lanes' `ring_clk` pins on a spine in the ring's data direction, so the lanes' ring registers trail the top's by up to 521 ps at SS. The ring's paths are timed at 100 MHz and pass, but the clock-arrival check fails on them.
+- The top's static drop on VSS (2.49%) is at the edge of its 2.5% limit.
 - The locked planned sizes (56,000 cells a lane, 26,000 for the top) are twice the requirements' estimates. The lane's synthesis (53,133) lies near the locked figure, and the specification's size section now plans from it.
 
 ## Layout of the repository
