@@ -150,7 +150,8 @@ retried with signoff 1.6d: ``[[inserted]]`` still takes no macro pin. The
 other failures were run 013's pending rows (hold, slew and port skew at TT
 and FF, and the wells), under which nothing fails any more, and ``levels``,
 since the lane's last report (run 012) still read FAIL for the stale rows it
-had then.
+had then. The lane was then signed off again, whole, with the current rows:
+SIGNOFF OPEN, 27 checks passed, only its port skew row open.
 
 Own checks
 ----------

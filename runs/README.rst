@@ -214,7 +214,9 @@ The project's own checks, each seen failing once on a bad input, are in
 sign-off run, written by ``signoff run --record`` (run 012 for the lane, run 014 for the top).
 
 The top's whole sign-off run of run 014 is in its record, with its misses in
-``signoff/pending`` (``signoff.csv`` holds its figures). The lane's whole sign-off run of run 012 ended in SIGNOFF FAIL with 23 checks
-passed. Its one miss of the design is port skew (51.7 ps against 50, one
+``signoff/pending`` (``signoff.csv`` holds its figures). The lane's run 012 was signed off again, whole, with today's pending rows,
+after the top's run 014: SIGNOFF OPEN with 27 checks passed, the figures
+unchanged, and only the port skew row open. Its first whole sign-off run ended
+in SIGNOFF FAIL with 23 checks passed. Its one miss of the design is port skew (51.7 ps against 50, one
 register), which stands in ``signoff/pending``. The four other failures were
 run 009's pending rows, under which nothing fails any more; they were removed.

@@ -21,8 +21,9 @@ M6.
 Figures come from the runs named, at the commit given in the runs table
 (`runs/README.rst`). Nothing is signed off yet. The lane was rebuilt from
 synthesis, routed to GDS with no router violation, mended by the ECO stage
-and given a whole `signoff run` (run 012). Its one remaining miss, port skew
-of 51.7 ps against 50 at one register, is in `signoff/pending`. The top (run
+and given a whole `signoff run` (run 012), which now reads SIGNOFF OPEN. Its
+one remaining miss, port skew of 51.7 ps against 50 at one register, is in
+`signoff/pending`. The top (run
 014) was rebuilt on the lane's final views, with its registers and the lanes'
 registers aimed at one clock arrival, and routed with no router violation.
 Its ECO stage stopped in detailed routing on DRT-1231, so the top was finished
