@@ -60,6 +60,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(D2C_SCRIPTS)/top_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(D2C_SCRIPTS)/top_scan_insert.tcl
 export POST_GLOBAL_PLACE_TCL = $(D2C_SCRIPTS)/top_place_post.tcl
+# Port buffering and the design repair after global placement see test_mode free, so that its net is buffered.
+export PRE_GLOBAL_PLACE_TCL = $(D2C_SCRIPTS)/top_test_mode.tcl
+export PRE_RESIZE_TCL = $(D2C_SCRIPTS)/top_test_mode.tcl
 export D2C_FLOW_SDC = $(SDC_FILE)
 
 # Each chain runs through the six lanes as the RTL joins them, and the top's segment follows u_lane5 to scan_out.

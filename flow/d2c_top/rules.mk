@@ -8,10 +8,11 @@ top_CTS_SCRIPTS := $(SCRIPTS)/top_cts_pre.tcl $(SCRIPTS)/top_cts_post.tcl $(SCRI
   $(SCRIPTS)/top_scan_chains.tcl
 top_ROUTE_SCRIPTS := $(SCRIPTS)/top_fill_pre.tcl
 
-# The router, started again on the routed top, finds some 570 spacing markers on wires that it never touched, keeps
-# them for two iterations of 26 minutes and then stops on DRT-1231 at a register's D pin (run 015). The top's ECO
-# therefore makes only the edits that keep every wire, and reports the rest.
-top_ECO_ROUTE := 0
+# The top's ECO reroutes the nets that it edits, as the lane's does. Run 015's ECO route found some 570 spacing
+# markers on wires that it never touched and stopped on DRT-1231; they came from the clock nets' non-default rules,
+# which the ECO now lifts from every net that keeps its wires. Run 017 kept every wire, and its hold misses at the
+# lane boundary, which the global route's estimate read 17 ps better than the extraction, needed buffers.
+top_ECO_ROUTE := 1
 
 $(eval $(call level,top,d2c_top,$(TOP_RTL)))
 
@@ -58,7 +59,7 @@ top-lane-views: $(LANE_VIEW_FILES)
 TOP_SCRIPTS := $(SCRIPTS)/top_outline.py $(SCRIPTS)/top_lanes.tcl $(SCRIPTS)/top_floorplan.tcl $(SCRIPTS)/top_pdn.tcl \
   $(SCRIPTS)/top_keepouts.tcl $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_layer_rc.tcl $(SCRIPTS)/top_place_post.tcl \
   $(SCRIPTS)/top_check_placed.tcl $(SCRIPTS)/check_constraints.tcl $(SCRIPTS)/top_scan_chains.tcl \
-  $(SCRIPTS)/top_scan_insert.tcl
+  $(SCRIPTS)/top_scan_insert.tcl $(SCRIPTS)/top_test_mode.tcl
 
 $(top_STAMPS)/inputs.sum: $(LANE_VIEW_FILES) FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $@ $(TOP_SCRIPTS) $(LANE_VIEW_FILES)

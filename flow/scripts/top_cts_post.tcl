@@ -168,6 +168,36 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# TAP CLONES
+# The builder clones a tap whose sinks lie far apart and leaves the clone beside the tap on the trunk. In run 017
+# clone_1_clock_tap_east stood 45 um south of its 13 loads, the register block's registers and gates in the north
+# strip, and its wire gave them 70 ps of slew at SS and 66 ps at TT against the 60 ps allowed at TT, while the
+# clone's own output slew was 36 ps. Each clone moves to the median of its loads, so that the long wire is the one
+# ahead of it, which the trunk's buffer drives into one pin.
+set clones 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_clock_tap_[a-z]+(_[0-9]+)?$} [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation [expr {round([median $xs])}] [expr {round([median $ys])}]
+  utl::info FLW 1013 [format "%s moved from (%.1f, %.1f) to the median of its %d loads at (%.1f, %.1f) um" \
+    [$inst getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [llength $xs] \
+    [expr {[median $xs] / double($dbu)}] [expr {[median $ys] / double($dbu)}]]
+  incr clones
+}
+if {!$clones} {
+  utl::info FLW 1013 "no clone of a clock tap to move"
+}
+
 detailed_placement
 estimate_parasitics -placement
 utl::info FLW 817 "$moved gated tree roots moved beside their clock gates"
