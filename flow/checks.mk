@@ -37,7 +37,7 @@ endef
 
 # LANE
 .PHONY: checks-lane check-lane-scan check-lane-four-state check-lane-utilization check-lane-vt check-lane-withdrawn \
-  check-lane-clock-gates
+  check-lane-clock-gates check-lane-scan-ends
 check-lane-scan:
 	$(call check_run,$(CHECKS)/d2c_lane/scan_shift.rpt,$(PYTHON) scripts/scan_shift.py --level lane \
 	  --netlist $(LANE_FINAL_NETLIST) --chains $(LANE_CHAINS) --jobs $(CHECK_JOBS) --work $(CHECKS)/d2c_lane/scan_shift)
@@ -61,8 +61,12 @@ check-lane-clock-gates:
 	$(call check_run,$(CHECKS)/d2c_lane/clock_gates.rpt,PYTHON=$(PYTHON) scripts/clock_gate_bench.sh \
 	  $(CHECKS)/d2c_lane/clock_gates)
 
+check-lane-scan-ends:
+	$(call check_run,$(CHECKS)/d2c_lane/scan_ends.rpt,D2C_DESIGN=d2c_lane D2C_DB=$(LANE_FINAL_DB) \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/scan_ends.tcl)
+
 LANE_CHECKS := check-lane-scan check-lane-four-state check-lane-utilization check-lane-vt check-lane-withdrawn \
-  check-lane-clock-gates
+  check-lane-clock-gates check-lane-scan-ends
 checks-lane:
 	@$(MAKE) --no-print-directory -j1 -k $(LANE_CHECKS); status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "checks: PASS: d2c_lane"; else echo "checks: FAIL: d2c_lane, see $(CHECKS)/d2c_lane"; fi; \
@@ -70,7 +74,7 @@ checks-lane:
 
 # TOP
 .PHONY: checks-top check-top-scan check-top-four-state check-top-flat-timing check-top-clock-skew \
-  check-top-utilization check-top-vt check-top-withdrawn
+  check-top-utilization check-top-vt check-top-withdrawn check-top-scan-ends
 check-top-scan:
 	$(call check_run,$(CHECKS)/d2c_top/scan_shift.rpt,$(PYTHON) scripts/scan_shift.py --level top \
 	  --netlist $(TOP_FINAL_NETLIST) --lane-netlist $(LANE_FINAL_NETLIST) --chains $(LANE_CHAINS) \
@@ -108,8 +112,12 @@ check-top-withdrawn:
 	$(call check_run,$(CHECKS)/d2c_top/withdrawn.rpt,$(PYTHON) scripts/check_withdrawn.py \
 	  --expect fakeram_256x64=0 $(TOP_SYNTH_NETLIST) $(TOP_FINAL_NETLIST))
 
+check-top-scan-ends:
+	$(call check_run,$(CHECKS)/d2c_top/scan_ends.rpt,D2C_DESIGN=d2c_top D2C_DB=$(TOP_FINAL_DB) \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/scan_ends.tcl)
+
 TOP_CHECKS := check-top-scan check-top-four-state check-top-flat-timing check-top-clock-skew check-top-utilization \
-  check-top-vt check-top-withdrawn
+  check-top-vt check-top-withdrawn check-top-scan-ends
 checks-top:
 	@$(MAKE) --no-print-directory -j1 -k $(TOP_CHECKS); status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "checks: PASS: d2c_top"; else echo "checks: FAIL: d2c_top, see $(CHECKS)/d2c_top"; fi; \
