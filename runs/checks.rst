@@ -312,3 +312,26 @@ no manifest, on a missing, empty or unexpected file, a run number with no
 record, or a database, GDS or SDC that differs from the level's sign-off
 inputs. Seen failing: a missing sign-off SPEF, a stray file, a changed GDS, an
 empty SDC, a wrong run number, a missing ``report.json`` and a missing LEF.
+
+Scan chain ends
+===============
+
+``scripts/scan_ends.tcl`` (``make check-lane-scan-ends`` and
+``check-top-scan-ends``) traces every ``scan_out`` port of a final database back
+through buffers and inverters to its last register. It fails where that
+register samples a register of another clock or a raw reset, by the rule the
+flow uses to pick each chain's tail, or where the end cannot be traced. It
+passes on the lane of run 016 and the top of run 017. Bad copies of those
+databases, each with one ``scan_out`` port reconnected, failed:
+
+::
+
+    chain 1  clk       u_regs.lane_mask\[2\]$_SDFFE_PP1P_  FAIL: samples u_ring.write_address\[0\]$_DFF_P_ on ring_clk
+    chain 8  ring_clk  u_ring.u_write_acknowledge_sync.stage\[0\]$_DFF_P_  FAIL: samples u_regs.u_handshake.write_acknowledge$_SDFFE_PP0P_ on clk
+    chain 0  ...       u_core_reset_sync.u_sync.stage[0] ...  FAIL: samples rst_n
+    chain 8  (lane)    u_ring_reset_sync.u_sync.stage[0] ...  FAIL: samples ring_rst_n
+    chain 2  -  -  FAIL: scan_out[2] is not connected
+    chain 3  -  -  FAIL: scan_out[3] is driven by u_regs.lane_mask\[3\]$_SDFFE_PP1P_, g_output\[5\].u_fifo.g_entry\[0\].entry\[104\]$_DFF_P_
+    scan_ends: FAIL: d2c_top: 2 of 9 chains end on a register that samples a crossing or cannot be traced
+    scan_ends: FAIL: d2c_top: .../no_such.odb is missing
+    scan_ends: FAIL: d2c_top: .../lane_6_final.odb holds d2c_lane
