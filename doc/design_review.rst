@@ -260,3 +260,9 @@ Several parts were found sound:
 The review did not run the scan shift simulation, sign-off, routing or
 timing on the new order, and did not examine the ``scan_en`` tree, which
 this change leaves as it was.
+
+Since the review, DR-18 has an own check. ``scripts/scan_ends.tcl`` traces
+each ``scan_out`` port of the final database to its last register and fails
+where that register samples a crossing or a raw reset, by the same rule as the
+tree stage. It passes on runs 016 and 017 and fails on the chain 1 case above.
+DR-19 is not acted on.

@@ -538,8 +538,8 @@ now in ``signoff/pending``.
    * - The top's benches never set ``test_mode``, so the top's reset bypass is covered only at the lane
      - none
      - these notes
-   * - The chain checker does not look at how a chain ends; only sign-off's crossings check would see a chain ending on a synchronizer's first stage. Chain 8's registers lie in the north strip, so its links to and from the south corner are long
-     - DR-18, DR-19
+   * - Chain 8's registers lie in the north strip, so its links to and from the south corner are long
+     - DR-19
      - design review
    * - Sign-off extracts one parasitic corner, so its SS and FF SPEFs are the same file
      - 015
