@@ -601,18 +601,21 @@ set chain_file [open $::env(D2C_SCAN_ORDER).new w]
 puts $chain_file $header
 
 # The pin, or the input of the buffer or inverter, that takes a port's signal from the register that drives it. It
-# is found from the port backwards, since the order file may come from an earlier run of this stage.
+# is found from the port backwards, since the order file may come from an earlier run of this stage. The way back
+# stops at the first net with another load: placement repair can buffer the old tail's output for its logic and the
+# scan path together (run 018), and moving that buffer moved the logic's input to the new tail with it.
 proc port_end_load {port} {
   set load [[ord::get_db_block] findBTerm $port]
   set net [$load getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set driver ""
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
     }
     if {$driver eq ""} break
     set master [[$driver getInst] getMaster]
-    if {[$master isSequential]} { return $load }
+    if {[$master isSequential] || $loads > 1} { return $load }
     if {![regexp {^(BUF|INV|HB)} [$master getName]]} break
     foreach input [[$driver getInst] getITerms] {
       if {[$input isInputSignal]} {
