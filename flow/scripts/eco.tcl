@@ -98,7 +98,91 @@ report_worst_slack -min
 set electrical [electrical_violators]
 report_electrical $electrical
 
-if {![violations] && ![llength $electrical]} {
+# PORT REGISTER SKEW
+# Sign-off holds every register on a port path within 5% of the period of its clock's mean register arrival. The
+# lane's tree left the end of scan chain 1 51.7 ps early (run 016), with its whole gated branch, and the clock buffer
+# ahead of it could not be added without a reroute. A port register of clk more than 45 ps from the mean at the slow
+# corner therefore gets the buffer that drives its clock pin in the next slower Vt flavour, or the next faster one if
+# it is late. The flavours share one layout apart from the implant, so every wire stays. The registers are taken in
+# func, with scan_en and test_mode held at 0, and a register counts when a path from an input port ends on it or its
+# output reaches an output port.
+set skew_corner [lindex $::env(CORNERS) 0]
+if {[info commands ::clock_arrival::measure] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set held {}
+foreach name {scan_en test_mode} {
+  if {[llength [get_ports -quiet $name]]} {
+    set_case_analysis 0 [get_ports $name]
+    lappend held $name
+  }
+}
+set port_registers {}
+set inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|ring_clk|scan_en|test_mode)$} [get_full_name $port]]} { lappend inputs $port }
+}
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
+  }
+}
+foreach name $held {
+  unset_case_analysis [get_ports $name]
+}
+
+set slower {SL L L R}
+set faster {R L L SL}
+set skew_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  lassign [::clock_arrival::measure clk] - latencies means
+  if {![dict exists $means $skew_corner]} {
+    utl::error FLW 1014 "no mean clk arrival at the $skew_corner corner"
+  }
+  set mean [dict get $means $skew_corner]
+  set worst 0
+  set worst_name ""
+  set changed 0
+  dict for {pin corners} $latencies {
+    set name [get_full_name [$pin instance]]
+    if {![dict exists $port_registers $name]} continue
+    set offset [expr {([dict get $corners $skew_corner] - $mean) * 1e12}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name $name
+    }
+    if {abs($offset) <= 45} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF\S+)_ASAP7_75t_(SL|L|R)$} [[$driver getMaster] getName] -> cell flavour]} {
+      utl::warn FLW 1015 [format "port register %s is %+.1f ps from the mean, and its clock driver is no buffer" \
+        $name $offset]
+      continue
+    }
+    set table [expr {$offset < 0 ? $slower : $faster}]
+    if {![dict exists $table $flavour] || [dict get $table $flavour] eq $flavour} continue
+    set target [get_lib_cells -quiet */${cell}_ASAP7_75t_[dict get $table $flavour]]
+    if {![llength $target]} continue
+    utl::info FLW 1016 [format "%s: %+.1f ps from the mean, clock driver %s moved from %s to %s" $name $offset \
+      [$driver getName] $flavour [dict get $table $flavour]]
+    replace_cell [$driver getName] [lindex $target 0]
+    incr skew_swaps
+    incr changed
+  }
+  utl::info FLW 1017 [format "%d port registers of clk, worst %+.1f ps from the mean at %s (%s)" \
+    [dict size $port_registers] $worst $skew_corner $worst_name]
+  if {!$changed} break
+}
+utl::info FLW 1018 "$skew_swaps clock drivers moved to another Vt flavour for port skew"
+
+if {!$skew_swaps && ![violations] && ![llength $electrical]} {
   utl::info FLW 962 "no violation at either corner, the routed database is kept as it is"
   write_db $output
   exit
