@@ -250,6 +250,20 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - 83.5% with the lanes
      - 7.3%
      - 017-top-fourth-pass
+   * - 018
+     - 674e7f5
+     - top
+     - sign-off run, stopped when equivalence failed (29 registers, scan regrouping)
+     - +10.8 (ECO)
+     - 0.0
+     - +6.1 (ECO, FF)
+     - 0
+     - 0 (router), deck not run
+     - n/a
+     - not read
+     - not read
+     - not read
+     - 018-top-fifth-pass
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``. ``signoff.csv`` holds the main figures of the last whole
