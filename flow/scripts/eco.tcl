@@ -110,12 +110,16 @@ set skew_corner [lindex $::env(CORNERS) 0]
 if {[info commands ::clock_arrival::measure] eq ""} {
   source /opt/signoff/sdc.tcl
 }
+# A port that the level's own SDC already holds keeps its value afterwards.
+set stream [open $::env(RESULTS_DIR)/5_route.sdc]
+set sdc_text [read $stream]
+close $stream
 set held {}
 foreach name {scan_en test_mode} {
-  if {[llength [get_ports -quiet $name]]} {
-    set_case_analysis 0 [get_ports $name]
-    lappend held $name
-  }
+  if {![llength [get_ports -quiet $name]]} continue
+  if {[regexp "set_case_analysis \[01\] \\\[get_ports \\{$name\\}\\\]" $sdc_text]} continue
+  set_case_analysis 0 [get_ports $name]
+  lappend held $name
 }
 set port_registers {}
 set inputs {}
