@@ -71,7 +71,20 @@ the build gave the same database and GDS (MD5 ``beda1979`` and
 Sign-off
 --------
 
-VERDICT
+A whole ``signoff run --record`` at 4 jobs took 45 minutes:
+
+::
+
+    port_skew/func/SS/clk pass 0.044417 ns (at most 0.05), u_project.y_delay_1[22]$_DFF_P_/CLK
+      at 0.4324, mean 0.388; 0 of 106 port registers over
+    port_skew/func/TT/clk pass 0.031853 ns (at most 0.05), u_ray.g_axis[1].step_carry[10] ...
+    slew/func/TT pass 46.104 ps (at most 60), u_project.row_offset[10]$_DFF_P_/CLK
+    figures: ... power_mw=71.185 period_ns=1 setup_slack_ns=0.003579 hold_slack_ns=0.007826
+    SIGNOFF PASS d2c_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lane is signed off. Its pending row is gone, and every other figure is
+run 016's: setup +3.6 ps, hold +7.8 ps, die 25,690 um2, and power 71.18 mW
+against 71.19 mW.
 
 Not done
 --------

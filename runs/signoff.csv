@@ -9,7 +9,7 @@ d2c_lane,exceptions,19
 d2c_lane,hold_slack_ns,0.007826
 d2c_lane,max_delays_ns,1
 d2c_lane,period_ns,1
-d2c_lane,power_mw,71.1855
+d2c_lane,power_mw,71.1848
 d2c_lane,setup_slack_ns,0.003579
 d2c_lane,synth_cells,53133
 d2c_lane,timed_endpoints,34439
