@@ -264,14 +264,29 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - not read
      - not read
      - 018-top-fifth-pass
+   * - 019
+     - 1cb2f67
+     - lane
+     - sign-off run, SIGNOFF PASS (28 checks)
+     - +3.6 (sign-off)
+     - 0.0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 25,690 die
+     - 61,160 with the tree and repair
+     - 58.4%
+     - 7.1%
+     - 019-lane-port-skew
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by ``signoff run --record`` (run 016 for the lane, run 017 for the top).
+sign-off run, written by ``signoff run --record`` (run 019 for the lane, run 017 for the top).
 
-The top's whole sign-off run of run 017 read SIGNOFF FAIL with 25 checks
-passed; its three failed checks are now rows of ``signoff/pending``. The
-lane's was run again in run 016 (SIGNOFF OPEN, 27 passed). Earlier runs:
+The lane's whole sign-off run of run 019 read SIGNOFF PASS with 28 checks
+passed. The top's whole sign-off run of run 017 read SIGNOFF FAIL with 25
+checks passed, and run 018's was stopped when equivalence failed. The
+lane's earlier run 016 read SIGNOFF OPEN (27 passed). Earlier runs:
 the top's run 015 is in its record. The lane's run 012 was signed off again, whole, after the
 lane's finishing stage had rewritten its GDS with the same layout (run 015):
 SIGNOFF OPEN with 27 checks passed, the figures unchanged, and only the port
