@@ -11,9 +11,9 @@ the scan outputs on the south edge. These notes give what the chip needs to
 place, time, power and test the block. Behaviour, formats and registers are
 in the specification and the interface document.
 
-Figures name their run. The top's database is run 017's and the lane's is run
-012's, signed off again in run 016. Figures of run 015 describe the top's
-previous database and are named as such. Figures that rest on the SRAM's typical-only view or on the lanes'
+Figures name their run. The lane's database is run 019's, which is run 012's
+layout with one clock buffer moved to another Vt flavour. Figures of runs 015
+and 017 describe earlier top databases and are named as such. Figures that rest on the SRAM's typical-only view or on the lanes'
 timing views (their abstract at the top) are marked as estimates.
 
 Pins
@@ -497,9 +497,9 @@ off.
 Known weaknesses and open items
 ===============================
 
-Neither level is signed off. The lane's sign-off run reads SIGNOFF OPEN
-(run 016) and the top's SIGNOFF FAIL (run 017), with the items below, each
-now in ``signoff/pending``.
+The lane is signed off (run 019, SIGNOFF PASS). The top is not. Its run 017
+read SIGNOFF FAIL, and run 018 met slack, electrical and clocks but failed
+equivalence. The items below are open or are the limits of what was checked.
 
 .. list-table::
    :header-rows: 1
@@ -508,12 +508,12 @@ now in ``signoff/pending``.
    * - item
      - run
      - listed in
-   * - Lane port skew, 51.7 ps (at most 50) at ``u_ray.g_axis[1].step_carry[10]``, the end of scan chain 1. An ECO clock buffer found and fixed it in the flow's view, but the router's first iteration on the routed lane did not end in 35 minutes for 2 nets, and the fix at its cause needs the lane's tree again
-     - 016
-     - ``signoff/pending``
-   * - Top sign-off misses of run 017: slew up to 4.05 ns (at most 0.32) on the unbuffered ``test_mode`` net, hold -1.7 ps at SS and -1.6 ps at FF on ``u_lane1``'s ``m_color_tdata[24]`` into ``g_output[1]``'s packer, and clock-pin slew 66 ps (at most 60) at TT on 8 registers of the register block
-     - 017
-     - ``signoff/pending``
+   * - The lane's tree leaves the gated branch ``u_ray.step_clk`` about 50 ps ahead of the mean and picks chain tails by position. The ECO moves the early tail's leaf buffer to RVT, which meets port skew with 5.6 ps to spare on the late side (``u_project.y_delay_1[22]``, +44.4 ps)
+     - 019
+     - run 019
+   * - The top is not signed off. Run 018 failed equivalence on 29 registers, because the scan regrouping moved a buffer that also fed logic; the regrouping is fixed and the top is rebuilt in run 020
+     - 018
+     - run 018
    * - Flat timing reads the same lane-to-top path at +0.6 ps at SS and -1.1 ps at FF, and fails
      - 017
      - ``signoff/pending``
@@ -523,9 +523,9 @@ now in ``signoff/pending``.
    * - The lane's flow SDC still leaves ``test_mode`` free, so the lane's repair also times the reset bypass, which no sign-off mode times
      - 016
      - run 016
-   * - An ECO reroute on a routed block starts with a sweep of the whole die: over 22 minutes on the lane for 2 nets, about 26 minutes and 20 GB on the top. The top's ECO therefore swaps Vt only. Its false markers came from the clock nets' non-default rules, which the ECO now takes off untouched nets while it routes
-     - 015, 016
-     - run 016
+   * - An ECO reroute on a routed block sweeps the whole die. On the top it took 25.6 minutes and about 18 GB for 29 nets, with the clock nets' non-default rules lifted from untouched nets while it routes. The lane's ECO has not rerouted since run 016, where the sweep did not end in 35 minutes
+     - 016, 018
+     - run 018
    * - Surviving mutants: top control 108 (a multiplier's clock-gate enable forced on) and lane control 104 (ring holding register loading on a foreign frame), each equivalent at every pin; the idle-lane clock-gate check sees the first
      - a0b5e4f
      - run 016
