@@ -64,7 +64,7 @@ only ports with a budget against a clock. That is not changed in this run.
 Sign-off
 --------
 
-A whole ``signoff run --record`` at 8 jobs started at 01:10 on the finished
-database. By the time of writing, equivalence (6 of 6), slack (30 of 30),
-electrical (13 of 13), parasitics, corners, placement, crossings, grid,
-structure, size and design had passed.
+A whole ``signoff run --record`` at 8 jobs runs on the finished database.
+Equivalence (6 of 6), RTL, gate-level simulation, slack (30 of 30),
+electrical (13 of 13), clocks (16 of 16), routing, power, IR and coverage
+have passed, with the rest of its checks still running.
