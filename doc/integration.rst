@@ -362,8 +362,8 @@ Each level has nine scan chains, eight on ``clk`` and one (chain 8) on
 
 Chain ``k`` runs from ``scan_in[k]`` through lanes 0 to 5 in turn and then
 the top's own segment ``k`` to ``scan_out[k]``. This order replaced run 015's,
-in which the top's segment came first, and run 017 is built with it. The
-lengths below are run 017's.
+in which the top's segment came first, and runs 017 to 020 are built with
+it. The lengths below are those of runs 017 and 020, which are the same.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,7 @@ lengths below are run 017's.
 
 The chains hold 53,501 registers in all, and the longest takes 65.8 us to
 load at 100 MHz. A scan shift simulation passes at least 512 bits through
-every chain of the final netlists (run 017).
+every chain of the final netlists (runs 017 and 020).
 
 Register ring
 =============
@@ -514,9 +514,12 @@ equivalence. The items below are open or are the limits of what was checked.
    * - The top is not signed off. Run 018 failed equivalence on 29 registers, because the scan regrouping moved a buffer that also fed logic; the regrouping is fixed and the top is rebuilt in run 020
      - 018
      - run 018
-   * - Flat timing reads the same lane-to-top path at +0.6 ps at SS and -1.1 ps at FF, and fails
-     - 017
+   * - The lanes' mean clock arrival at SS is 35.0 ps (``u_lane0``) and 33.6 ps (``u_lane5``) ahead of the top's, against the specification's 30 ps. The tree aimed the lanes as before and the cause was not found. Flat timing, with both levels' parasitics, has no negative slack (hold +4.7 ps at FF)
+     - 020
      - ``signoff/pending``
+   * - The ECO's port register search takes every input with a timed path, resets included. On the top it moved the leaf buffer of ``u_core_reset_sync.u_sync.stage[0]`` (123 ps early, with no port budget) to RVT, although sign-off's port skew does not count that register
+     - 020
+     - run 020
    * - The lane's hold budget at its ports is derived in the specification but is not in its constraints. Put there, it fails the lane as built at FF by up to 37.8 ps on ``m_color_tdata``
      - 016
      - specification, Clock arrival and hold budgets
@@ -553,7 +556,7 @@ equivalence. The items below are open or are the limits of what was checked.
    * - Every SS and FF figure through an SRAM rests on its typical view with a 10% derate
      - all
      - runs table
-   * - The ring hop windows come from run 015's ring timing and must be derived again if the ring's wiring or repair changes (run 017 meets them with 13.9 ps to spare)
+   * - The ring hop windows come from run 015's ring timing and must be derived again if the ring's wiring or repair changes (run 020 meets them with 16.7 ps to spare)
      - 015, 017
      - specification
    * - The locked planned sizes (56,000 cells a lane, 26,000 for the top) are twice the requirements' estimates; the lane's synthesis (53,133) lies near the locked figure
