@@ -278,14 +278,29 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - 58.4%
      - 7.1%
      - 019-lane-port-skew
+   * - 020
+     - 1cb2f67
+     - top
+     - sign-off run, SIGNOFF PASS (29 checks)
+     - +8.5 (sign-off)
+     - 0.0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 191,420 die
+     - 34,504 with taps
+     - 83.5% with the lanes
+     - 7.4%
+     - 020-top-sixth-pass
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by ``signoff run --record`` (run 019 for the lane, run 017 for the top).
+sign-off run, written by ``signoff run --record`` (run 019 for the lane, run 020 for the top).
 
 The lane's whole sign-off run of run 019 read SIGNOFF PASS with 28 checks
-passed. The top's whole sign-off run of run 017 read SIGNOFF FAIL with 25
-checks passed, and run 018's was stopped when equivalence failed. The
+passed, and the top's of run 020 SIGNOFF PASS with 29. The top's run 017
+read SIGNOFF FAIL with 25 checks passed, and run 018's was stopped when
+equivalence failed. The
 lane's earlier run 016 read SIGNOFF OPEN (27 passed). Earlier runs:
 the top's run 015 is in its record. The lane's run 012 was signed off again, whole, after the
 lane's finishing stage had rewritten its GDS with the same layout (run 015):
