@@ -10,16 +10,18 @@ inputs, merges the six color outputs onto one 128-bit AXI4-Stream and drives
 the register ring through the lanes. The block is built on ASAP7 at 1.0 GHz
 with `fakeram_256x64` memories only, nine a lane and 54 in all.
 
-The lane is signed off: run 019 reads SIGNOFF PASS with 28 checks passed.
-The top is not signed off, and release 1.0 is not declared. The top's run 018
-met timing, slew and clock slew at sign-off but failed equivalence, because
-the scan regrouping had moved a buffer that also fed logic. That cause is
-fixed, and run 020 rebuilds the top on the lane of run 019. No `make signoff`
-has yet run in one go from an empty build folder.
+Both levels are signed off. The lane's run 019 and the top's run 020, built
+at flow commit 1cb2f67, read SIGNOFF PASS with 28 and 29 checks passed.
+Release 1.0 is not declared, for three reasons:
+
+- no `make signoff` has run in one go from an empty build folder,
+- `signoff run --release` has not run on the top,
+- the project's own clock arrival check fails on the top, with lanes 0 and 5
+  at 35.0 and 33.6 ps ahead of the top's registers at SS (at most 30).
 
 ![routed top](runs/img/d2c_top_routed.png)
 
-The routed top (run 017): six lanes in one column, the input skids in the
+The routed top (run 020): six lanes in one column, the input skids in the
 west strip, packing, FIFOs and merge in the east strip, and the ring node in
 the north strip.
 
@@ -30,40 +32,39 @@ commit of each run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +3.6 ps; top +22.8 ps (run 017), flat timing +13.8 ps (run 017) | 019, 017 |
-| hold, 8 ps uncertainty | no negative slack | lane +7.8 ps; top met at SS and FF in run 018 (figure not recorded, the run was stopped), -1.7 ps in run 017; flat timing -1.1 ps at FF (run 017) | 019, 018, 017 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +3.6 ps, top +8.5 ps; flat timing +14.0 ps | 019, 020 |
+| hold, 8 ps uncertainty | no negative slack | lane +7.8 ps, top +3.1 ps (lanes' earliest arcs); flat timing +5.4 ps at SS and +4.7 ps at FF | 019, 020 |
 | row time (`row_cycles`) | at most 1,440 cycles | 1,360 | bench `workload` |
 | z-test loop (`ztest_loop_cycles`) | at most 4 cycles | 4 | bench |
-| SLVT share | at most 28% of cells | lane 7.1%, top 7.3% | 019, 017 |
+| SLVT share | at most 28% of cells | lane 7.1%, top 7.4% | 019, 020 |
 | lane outline | about 1.4:1, die at most 25,690 um2 | 188.78 x 136.08 um (25,690 um2, 1.39:1), 58.4% finished | 019 |
 | top channels | at most 12 um | 10.03 um | 006 |
-| routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7, no violation at sign-off | 019, 017 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.38% VDD, 0.44% VSS; top 1.41% VDD, 2.49% VSS | 019, 017 |
-| lanes' clock arrival | within 30 ps of the top's mean | within 17.0 ps; every ring hop within its window, least margin 13.9 ps | 017 |
+| routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7, no violation at sign-off | 019, 020 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.38% VDD, 0.44% VSS; top 1.41% VDD, 2.49% VSS | 019, 020 |
+| lanes' clock arrival | within 30 ps of the top's mean | missed at SS: u_lane0 -35.0 ps, u_lane5 -33.6 ps, lanes 1 to 4 -27.6 to -30.0 ps; every lane within 21 ps at FF; every ring hop within its window, least margin 16.7 ps | 020 |
 | withdrawn `fakeram_256x128` | none in any netlist | none | CI, checks |
-| scan | nine chains a level, full scan | lane 8,121 scan flops, shifted through every chain; top 9 chains through lanes 0 to 5 and then its own segment, 53,501 registers, shifted through every chain | 019, 017 |
+| scan | nine chains a level, full scan | lane 8,121 scan flops; top 9 chains through lanes 0 to 5 and then its own segment, 53,501 registers; every chain shifted, and no chain ends on a synchronizer | 019, 020 |
 | lane size | `STRIP_ROWS` 8 to 12 nearest the plan | 53,133 cells at `STRIP_ROWS` = 8 | 012 |
-| mutants | 26 of 30 and 14 of 20 | lane 30 and 19, top 30 and 19 | 019, 017 |
+| mutants | 26 of 30 and 14 of 20 | lane 30 and 19, top 30 and 19 | 019, 020 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 98.5% | a0b5e4f |
 
 ## Closed and open
 
 Closed in the last runs:
 
-- The lane's port skew: the ECO moves the leaf clock buffer of an early port register to a slower Vt flavour, which keeps every wire. The end of scan chain 1 went from -51.7 to -41.7 ps of the mean, and the lane reads SIGNOFF PASS (run 019).
-- The top's `test_mode` net is buffered in placement again, the clones of clock taps stand among their loads, and the top's ECO reroutes its hold and slew edits (25.6 minutes, 0 violations). Run 018 met slack, electrical and clock checks at sign-off.
+- Both levels read SIGNOFF PASS (runs 019 and 020), and the top's levels check finds the lane's pass on the same GDS.
+- Lane port skew: the ECO moves the leaf clock buffer of an early port register to a slower Vt flavour, which keeps every wire (-51.7 to -41.7 ps, worst port register +44.4 ps).
+- Top: the `test_mode` net is buffered in placement again, clones of clock taps stand among their loads, and the ECO reroutes its hold and slew edits (26.4 minutes, 0 violations in run 020).
 - The scan regrouping no longer moves a buffer that also feeds logic, which had failed run 018's equivalence.
-- An own check now fails a scan chain that ends on a synchronizer's first stage (review finding DR-18).
-- The lanes' Liberty views carry an earliest clock-to-output arc beside the latest, and flat timing joins both levels' parasitics at every lane pin.
-- The top's tree aims the lanes with the RC of the lone strip wires, and the ring clock is held per hop to windows derived from the ring's own timing.
+- Flat timing passes with both levels' parasitics joined at every lane pin, and an own check fails a scan chain that ends on a synchronizer's first stage.
 
 Open:
 
-- The top is not signed off. Run 020 rebuilds it with the fixes above on the lane of run 019.
-- Flat timing read -1.1 ps of hold at FF on run 017, and has not run on a later top.
-- The lane's tree still leaves one gated branch about 50 ps early and picks its chain tails by position. The ECO's Vt move covers it, with 5.6 ps to spare on the late side.
-- The lane's hold budget at its ports is in the specification but not in its constraints, which would fail the lane as built at FF.
-- CI takes about 24 minutes on an idle machine, against an aim of 20.
+- The lanes' clock arrival at SS misses the specification's 30 ps by 5 ps on lanes 0 and 5 (run 020, `signoff/pending`). The cause is not found. Flat timing and sign-off pass.
+- The ECO's port register search also takes inputs with no port budget. On the top it moved the reset synchronizer's leaf buffer, which sign-off does not ask for.
+- The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and the lane's hold budget is not in its constraints. Both wait for a rebuild of the lane from its tree.
+- Release 1.0: no clean-checkout `make signoff`, and no `--release` run on the top.
+- CI took 22 to 24 minutes in its last runs, against an aim of 20.
 
 Longer notes on every known weakness are in the integration notes (`doc/integration.rst`) and the run records.
 
