@@ -79,7 +79,13 @@ A whole ``signoff run --record`` at 8 jobs took 87 minutes:
     figures: ... power_mw=430.12 period_ns=1 setup_slack_ns=0.008476 hold_slack_ns=0.003109
     SIGNOFF PASS d2c_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top is signed off.
+The top is signed off. ``make handoff`` then wrote both levels' views, the
+lane's from run 019 and the top's from this run:
+
+::
+
+    handoff_manifest: PASS: 28 files, 10 estimates, commit d164a0ff94aea2563091ab6aa1ce4d462e9daa16,
+      written to build/handoff/MANIFEST.csv
 
 Equivalence passes again on all 4,775 registers, as do RTL and gate-level
 simulation. Every run 017 miss is gone: the ``test_mode`` net meets its slew
