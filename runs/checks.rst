@@ -321,7 +321,7 @@ Scan chain ends
 through buffers and inverters to its last register. It fails where that
 register samples a register of another clock or a raw reset, by the rule the
 flow uses to pick each chain's tail, or where the end cannot be traced. It
-passes on the lane of run 016 and the top of run 017. Bad copies of those
+passes on the lanes of runs 016 and 019 and the tops of runs 017 and 020. Bad copies of those
 databases, each with one ``scan_out`` port reconnected, failed:
 
 ::
