@@ -86,6 +86,15 @@ The lane is signed off. Its pending row is gone, and every other figure is
 run 016's: setup +3.6 ps, hold +7.8 ps, die 25,690 um2, and power 71.18 mW
 against 71.19 mW.
 
+After the top's run 020 had passed on this lane, ``signoff run --release``
+at 4 jobs, into its own folder, applied the release bars to the same
+database. Its record check compared the figures with ``runs/signoff.csv``:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS d2c_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not done
 --------
 

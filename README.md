@@ -15,7 +15,8 @@ at flow commit 1cb2f67, read SIGNOFF PASS with 28 and 29 checks passed.
 Release 1.0 is not declared, for three reasons:
 
 - no `make signoff` has run in one go from an empty build folder,
-- `signoff run --release` has not run on the top,
+- `signoff run --release` has run on the lane (SIGNOFF PASS, 29 checks) but
+  not on the top,
 - the project's own clock arrival check fails on the top, with lanes 0 and 5
   at 35.0 and 33.6 ps ahead of the top's registers at SS (at most 30).
 
@@ -63,7 +64,7 @@ Open:
 - The lanes' clock arrival at SS misses the specification's 30 ps by 5 ps on lanes 0 and 5 (run 020, `signoff/pending`). The cause is not found. Flat timing and sign-off pass.
 - The ECO's port register search also takes inputs with no port budget. On the top it moved the reset synchronizer's leaf buffer, which sign-off does not ask for.
 - The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and the lane's hold budget is not in its constraints. Both wait for a rebuild of the lane from its tree.
-- Release 1.0: no clean-checkout `make signoff`, and no `--release` run on the top.
+- Release 1.0: no clean-checkout `make signoff`, and no `--release` run on the top. The lane's `--release` run reads SIGNOFF PASS.
 - CI took 22 to 24 minutes in its last runs, against an aim of 20.
 
 Longer notes on every known weakness are in the integration notes (`doc/integration.rst`) and the run records.
