@@ -65,7 +65,7 @@ Open:
 - The ECO's port register search also takes inputs with no port budget. On the top it moved the reset synchronizer's leaf buffer, which sign-off does not ask for.
 - The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and the lane's hold budget is not in its constraints. Both wait for a rebuild of the lane from its tree.
 - Release 1.0: no clean-checkout `make signoff`, and no `--release` run on the top. The lane's `--release` run reads SIGNOFF PASS.
-- CI took 22 to 24 minutes in its last runs, against an aim of 20.
+- CI passed in 1,248 s (20.8 minutes) in a clean-clone trial with an empty HOME at commit a6b78bc, beside another sign-off run, against an aim of 20 minutes.
 
 Longer notes on every known weakness are in the integration notes (`doc/integration.rst`) and the run records.
 
