@@ -104,8 +104,10 @@ report_electrical $electrical
 # ahead of it could not be added without a reroute. A port register of clk more than 45 ps from the mean at the slow
 # corner therefore gets the buffer that drives its clock pin in the next slower Vt flavour, or the next faster one if
 # it is late. The flavours share one layout apart from the implant, so every wire stays. The registers are taken in
-# func, with scan_en and test_mode held at 0, and a register counts when a path from an input port ends on it or its
-# output reaches an output port.
+# func, with scan_en and test_mode held at 0, and a register counts when a path from an input port with an input
+# delay against clk ends on it or its output reaches an output port with an output delay against clk: the ports that
+# have a budget. Run 020 took every input, and moved the clock driver of the top's reset synchronizer, which rst_n
+# reaches through a set_max_delay bound only and sign-off's port skew does not count.
 set skew_corner [lindex $::env(CORNERS) 0]
 if {[info commands ::clock_arrival::measure] eq ""} {
   source /opt/signoff/sdc.tcl
@@ -121,20 +123,41 @@ foreach name {scan_en test_mode} {
   set_case_analysis 0 [get_ports $name]
   lappend held $name
 }
-set port_registers {}
-set inputs {}
-foreach port [all_inputs] {
-  if {![regexp {^(clk|ring_clk|scan_en|test_mode)$} [get_full_name $port]]} { lappend inputs $port }
+# The ports with a budget against clk, as the level's SDC writes them, one set_input_delay or set_output_delay a line.
+set budgeted {set_input_delay {} set_output_delay {}}
+foreach line [split $sdc_text "\n"] {
+  if {![regexp {^(set_input_delay|set_output_delay) .*-clock \[get_clocks \{clk\}\].*\[get_ports \{([^\}]+)\}\]$} $line \
+        -> command names]} continue
+  foreach name $names {
+    if {![regexp {^(clk|ring_clk|scan_en|test_mode)$} $name]} { dict lappend budgeted $command $name }
+  }
 }
+set inputs {}
+set outputs {}
+foreach {command list_name} {set_input_delay inputs set_output_delay outputs} {
+  set names [lsort -unique [dict get $budgeted $command]]
+  if {![llength $names]} {
+    utl::error FLW 1019 "5_route.sdc has no $command against clk"
+  }
+  foreach name $names {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+      utl::error FLW 1019 "5_route.sdc gives $name a $command, and the design has [llength $port] ports of that name"
+    }
+    lappend $list_name $port
+  }
+}
+set port_registers {}
 foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
   set pin [$path_end pin]
   if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
 }
-foreach port [all_outputs] {
+foreach port $outputs {
   foreach pin [get_fanin -to $port -startpoints_only -flat] {
     if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
   }
 }
+utl::info FLW 1020 "[llength $inputs] inputs and [llength $outputs] outputs have a budget against clk"
 foreach name $held {
   unset_case_analysis [get_ports $name]
 }
@@ -186,7 +209,141 @@ for {set round 0} {$round < 3} {incr round} {
 }
 utl::info FLW 1018 "$skew_swaps clock drivers moved to another Vt flavour for port skew"
 
-if {!$skew_swaps && ![violations] && ![llength $electrical]} {
+# LANE CLOCK ARRIVAL
+# A level built of lanes holds each lane's mean register clock arrival within 30 ps of the mean of its own registers
+# (the specification's clock plan). The tree aims each lane's clk pin with every wire above the taps timed as a lone
+# wire. Run 020's extraction bears that out on the lanes' branch, which runs alone along the west edge (0.070 fF/um,
+# under 1 fF of coupling a net, the pins within 5 ps of the aim), but not on the top's trunk, which runs among signal
+# wires: 7.1 fF of coupling on its root net, 10.6 fF on the east tap's feed. The east tap came 22 ps later than the
+# aim, the top's registers with it, and the lanes' registers 28 to 35 ps ahead of the top's mean at the slow corner.
+# Here, on the extracted database, a lane's mean register arrival is its clk pin's arrival plus the lane's insertion
+# delay from its views, and the top's mean is that of its own registers, both the latest arrival at each corner. A
+# lane more than 10 ps from the top's mean at the slow corner gets one buffer of its branch moved to the next slower
+# Vt flavour, or the next faster one if it is late, nearest the lane first; a buffer that feeds other lanes too moves
+# only if each of them is more than 10 ps off the same way. The flavours share one layout, so every wire stays.
+set lane_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "d2c_lane"} { lappend lane_insts $inst }
+}
+set lane_swaps 0
+if {[llength $lane_insts]} {
+  # {corner ps}: the clk insertion delay that the lane's views give.
+  set insertion {}
+  foreach corner $::env(CORNERS) {
+    set file $::env(D2C_LANE_VIEWS)/d2c_lane_$corner.clock
+    if {![file exists $file]} {
+      utl::error FLW 1021 "the lane's clock insertion file $file is missing"
+    }
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+      if {[lindex $line 0] eq "clk"} { dict set insertion $corner [lindex $line 2] }
+    }
+    close $stream
+    if {![dict exists $insertion $corner] || ![string is double -strict [dict get $insertion $corner]]} {
+      utl::error FLW 1021 "no clk insertion delay in $file"
+    }
+  }
+  # {corner ps}: the latest rising arrival at a pin at each corner.
+  proc latest_arrival {pin} {
+    set found {}
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+      lassign $key clock corner
+      if {$clock eq "clk"} { dict set found $corner [expr {$time * 1e12}] }
+    }
+    return $found
+  }
+  # {corner {lane offset_ps}}: each lane's mean register arrival less the level's own mean, at each corner.
+  proc lane_offsets {lane_insts insertion} {
+    set register_pins [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]
+    set sums {}
+    foreach pin $register_pins {
+      dict for {corner time} [latest_arrival $pin] { dict lappend sums $corner $time }
+    }
+    set offsets {}
+    dict for {corner times} $sums {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      foreach inst $lane_insts {
+        set pin [get_pins [$inst getName]/clk]
+        set arrival [latest_arrival $pin]
+        if {![dict exists $arrival $corner]} {
+          utl::error FLW 1022 "[$inst getName]/clk has no clk arrival at the $corner corner"
+        }
+        dict set offsets $corner [$inst getName] \
+          [expr {[dict get $arrival $corner] + [dict get $insertion $corner] - $mean}]
+      }
+    }
+    return $offsets
+  }
+  # The buffers from each lane's clk pin up to the clk port, nearest the lane first.
+  set branch {}
+  set below {}
+  foreach inst $lane_insts {
+    set net [[$inst findITerm clk] getNet]
+    set buffers {}
+    for {set depth 0} {$depth < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        utl::error FLW 1022 "[$inst getName]/clk is reached through [expr {$driver eq "" ? "no driver" : \
+          [[$driver getMaster] getName]}], not buffers alone from the clk port"
+      }
+      lappend buffers [$driver getName]
+      dict lappend below [$driver getName] [$inst getName]
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+      utl::error FLW 1022 "[$inst getName]/clk does not trace back to the clk port"
+    }
+    dict set branch [$inst getName] $buffers
+  }
+  set done {}
+  for {set round 0} {$round < 40} {incr round} {
+    set offsets [dict get [lane_offsets $lane_insts $insertion] $skew_corner]
+    set worst ""
+    dict for {name offset} $offsets {
+      if {abs($offset) <= 10 || [dict exists $done $name]} continue
+      if {$worst eq "" || abs($offset) > abs([dict get $offsets $worst])} { set worst $name }
+    }
+    if {$worst eq ""} break
+    set offset [dict get $offsets $worst]
+    set table [expr {$offset < 0 ? $slower : $faster}]
+    set moved ""
+    foreach buffer [dict get $branch $worst] {
+      set inst [$block findInst $buffer]
+      if {![regexp {^(BUF\S+)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> cell flavour]} continue
+      if {![dict exists $table $flavour] || [dict get $table $flavour] eq $flavour} continue
+      set agreed 1
+      foreach other [dict get $below $buffer] {
+        set other_offset [dict get $offsets $other]
+        if {abs($other_offset) <= 10 || ($other_offset < 0) != ($offset < 0)} { set agreed 0 }
+      }
+      if {!$agreed} continue
+      set target [get_lib_cells -quiet */${cell}_ASAP7_75t_[dict get $table $flavour]]
+      if {![llength $target]} continue
+      replace_cell $buffer [lindex $target 0]
+      set moved [list $buffer $flavour [dict get $table $flavour]]
+      break
+    }
+    if {$moved eq ""} {
+      utl::warn FLW 1023 [format "%s is %+.1f ps from the mean at %s, and no buffer of its branch can move" $worst \
+        $offset $skew_corner]
+      dict set done $worst 1
+      continue
+    }
+    incr lane_swaps
+    utl::info FLW 1024 [format "%s: %+.1f ps from the mean at %s, branch buffer %s moved from %s to %s" $worst \
+      $offset $skew_corner {*}$moved]
+  }
+  dict for {corner offsets} [lane_offsets $lane_insts $insertion] {
+    utl::info FLW 1025 [format "lanes' mean clk arrival from the level's mean at %s: %s" $corner \
+      [join [lmap {name offset} $offsets {format "%s %+.1f ps" $name $offset}] ", "]]
+  }
+  utl::info FLW 1026 "$lane_swaps lane branch buffers moved to another Vt flavour for clock arrival"
+}
+
+if {!$skew_swaps && !$lane_swaps && ![violations] && ![llength $electrical]} {
   utl::info FLW 962 "no violation at either corner, the routed database is kept as it is"
   write_db $output
   exit
