@@ -13,8 +13,8 @@ in the specification and the interface document.
 
 Figures name their run. The lane's database is run 019's, which is run 012's
 layout with one clock buffer moved to another Vt flavour, and the top's is run
-020's. Figures of runs 015 and 017 describe earlier top databases and are
-named as such. Figures that rest on the SRAM's typical-only view or on the lanes'
+021's, which is run 020's routed database with its ECO run again. Figures of
+runs 015 to 020 describe earlier top databases and are named as such. Figures that rest on the SRAM's typical-only view or on the lanes'
 timing views (their abstract at the top) are marked as estimates.
 
 Pins
@@ -363,8 +363,8 @@ Each level has nine scan chains, eight on ``clk`` and one (chain 8) on
 
 Chain ``k`` runs from ``scan_in[k]`` through lanes 0 to 5 in turn and then
 the top's own segment ``k`` to ``scan_out[k]``. This order replaced run 015's,
-in which the top's segment came first, and runs 017 to 020 are built with
-it. The lengths below are those of runs 017 and 020, which are the same.
+in which the top's segment came first, and runs 017 to 021 are built with
+it. The lengths below are those of runs 017, 020 and 021, which are the same.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +398,7 @@ it. The lengths below are those of runs 017 and 020, which are the same.
 
 The chains hold 53,501 registers in all, and the longest takes 65.8 us to
 load at 100 MHz. A scan shift simulation passes at least 512 bits through
-every chain of the final netlists (runs 017 and 020).
+every chain of the final netlists (runs 017, 020 and 021).
 
 Register ring
 =============
@@ -498,7 +498,7 @@ off.
 Known weaknesses and open items
 ===============================
 
-Both levels are signed off: the lane's run 019 and the top's run 020 read
+Both levels are signed off: the lane's run 019 and the top's run 021 read
 SIGNOFF PASS. The items below are open or are the limits of what was
 checked.
 
@@ -512,12 +512,9 @@ checked.
    * - The lane's tree leaves the gated branch ``u_ray.step_clk`` about 50 ps ahead of the mean and picks chain tails by position. The ECO moves the early tail's leaf buffer to RVT, which meets port skew with 5.6 ps to spare on the late side (``u_project.y_delay_1[22]``, +44.4 ps)
      - 019
      - run 019
-   * - The lanes' mean clock arrival at SS is 35.0 ps (``u_lane0``) and 33.6 ps (``u_lane5``) ahead of the top's, against the specification's 30 ps. The tree aimed the lanes as before and the cause was not found. Flat timing, with both levels' parasitics, has no negative slack (hold +4.7 ps at FF)
-     - 020
-     - ``signoff/pending``
-   * - The ECO's port register search takes every input with a timed path, resets included. On the top it moved the leaf buffer of ``u_core_reset_sync.u_sync.stage[0]`` (123 ps early, with no port budget) to RVT, although sign-off's port skew does not count that register
-     - 020
-     - run 020
+   * - The top's tree aims the lanes' pins with its trunk timed as a lone wire, but the trunk runs among signal wires (up to 10.6 fF of coupling a net), so the top's registers land about 20 ps later than the aim. The ECO trims the lanes' branch by Vt instead (16 buffers to RVT in run 021, lanes within 5.1 ps at SS and 13.3 ps at FF); the tree's own model of the trunk is not mended, which needs a rebuild from the tree
+     - 020, 021
+     - run 021
    * - The lane's hold budget at its ports is derived in the specification but is not in its constraints. Put there, it fails the lane as built at FF by up to 37.8 ps on ``m_color_tdata``
      - 016
      - specification, Clock arrival and hold budgets
@@ -554,7 +551,7 @@ checked.
    * - Every SS and FF figure through an SRAM rests on its typical view with a 10% derate
      - all
      - runs table
-   * - The ring hop windows come from run 015's ring timing and must be derived again if the ring's wiring or repair changes (run 020 meets them with 16.7 ps to spare)
+   * - The ring hop windows come from run 015's ring timing and must be derived again if the ring's wiring or repair changes (runs 020 and 021 meet them with 16.7 ps to spare)
      - 015, 017
      - specification
    * - The locked planned sizes (56,000 cells a lane, 26,000 for the top) are twice the requirements' estimates; the lane's synthesis (53,133) lies near the locked figure

@@ -1295,7 +1295,9 @@ Clocks, power and layers
 - The lane's tree starts at its west-edge ``clk`` pin. SRAM clock pins hang on
   the register tree after the tree is built, not on a separate macro tree. The
   top's tree balances the six lane pins against the top's own flops, using the
-  latency in the lane's Liberty view.
+  latency in the lane's Liberty view. After routing, the ECO moves buffers of a
+  lane's clock branch to another Vt flavour until the lane's mean register
+  arrival at SS is within 10 ps of the top's mean, which keeps every wire.
 - Lane: signals on M1 to M6. The grid is M1 and M2 rails with M5 and M6 straps,
   the M6 straps are the block's pins, and a macro grid joins the macros' M4
   pins to M5.
@@ -1310,8 +1312,9 @@ Clock arrival and hold budgets
 ==============================
 
 Each level counts its port budgets from the mean clock arrival at its own
-registers. For ``clk`` the top's tree holds every lane's mean register arrival
-within 30 ps of the mean of the top's own registers, at SS and at FF. The
+registers. For ``clk`` the top's tree, trimmed after routing by the ECO, holds
+every lane's mean register arrival within 30 ps of the mean of the top's own
+registers, at SS and at FF. The
 setup side of the budgets keeps only the 30 ps setup uncertainty for that
 difference. The hold side is derived below. ``ring_clk`` is not held to a mean.
 Its target is a window on every hop of the ring.

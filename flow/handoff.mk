@@ -13,7 +13,7 @@ HANDOFF_RC_CORNERS := SS TT FF
 
 # Run records of the final databases
 lane_HANDOFF_RUN ?= 019
-top_HANDOFF_RUN ?= 020
+top_HANDOFF_RUN ?= 021
 
 # $(1) design name, $(2) corner: the files of one views session
 handoff_session = $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).clock \

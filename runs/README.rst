@@ -292,13 +292,27 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - 83.5% with the lanes
      - 7.4%
      - 020-top-sixth-pass
+   * - 021
+     - eb0e634
+     - top
+     - ECO and finishing again on run 020's route; sign-off run, SIGNOFF PASS (29 checks)
+     - +9.5 (sign-off)
+     - 0.0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 191,420 die
+     - 34,426 with taps
+     - 83.5% with the lanes
+     - 7.4%
+     - 021-top-lane-clock-trim
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by ``signoff run --record`` (run 019 for the lane, run 020 for the top).
+sign-off run, written by ``signoff run --record`` (run 019 for the lane, run 021 for the top).
 
 The lane's whole sign-off run of run 019 read SIGNOFF PASS with 28 checks
-passed, and the top's of run 020 SIGNOFF PASS with 29. The top's run 017
+passed, and the top's of runs 020 and 021 SIGNOFF PASS with 29. The top's run 017
 read SIGNOFF FAIL with 25 checks passed, and run 018's was stopped when
 equivalence failed. The
 lane's earlier run 016 read SIGNOFF OPEN (27 passed). Earlier runs:

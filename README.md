@@ -10,19 +10,17 @@ inputs, merges the six color outputs onto one 128-bit AXI4-Stream and drives
 the register ring through the lanes. The block is built on ASAP7 at 1.0 GHz
 with `fakeram_256x64` memories only, nine a lane and 54 in all.
 
-Both levels are signed off. The lane's run 019 and the top's run 020, built
-at flow commit 1cb2f67, read SIGNOFF PASS with 28 and 29 checks passed.
-Release 1.0 is not declared, for three reasons:
-
-- no `make signoff` has run in one go from an empty build folder,
-- `signoff run --release` has run on the lane (SIGNOFF PASS, 29 checks) but
-  not on the top,
-- the project's own clock arrival check fails on the top, with lanes 0 and 5
-  at 35.0 and 33.6 ps ahead of the top's registers at SS (at most 30).
+Both levels are signed off, and every one of the project's own checks
+passes at both. The lane's run 019 (flow commit 1cb2f67) and the top's run
+021 (flow commit eb0e634, run 020's route with its ECO run again) read
+SIGNOFF PASS with 28 and 29 checks passed. Release 1.0 is not declared: no
+`make signoff` has run in one go from an empty build folder, and the figures
+below come from stage-by-stage runs under make. `signoff run --release` reads
+SIGNOFF PASS on the lane (29 checks); on the top see the runs table.
 
 ![routed top](runs/img/d2c_top_routed.png)
 
-The routed top (run 020): six lanes in one column, the input skids in the
+The routed top (run 021): six lanes in one column, the input skids in the
 west strip, packing, FIFOs and merge in the east strip, and the ring node in
 the north strip.
 
@@ -33,27 +31,29 @@ commit of each run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +3.6 ps, top +8.5 ps; flat timing +14.0 ps | 019, 020 |
-| hold, 8 ps uncertainty | no negative slack | lane +7.8 ps, top +3.1 ps (lanes' earliest arcs); flat timing +5.4 ps at SS and +4.7 ps at FF | 019, 020 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +3.6 ps, top +9.5 ps; flat timing +11.3 ps | 019, 021 |
+| hold, 8 ps uncertainty | no negative slack | lane +7.8 ps, top +6.7 ps (lanes' earliest arcs); flat timing +31.3 ps at SS and +6.7 ps at FF | 019, 021 |
 | row time (`row_cycles`) | at most 1,440 cycles | 1,360 | bench `workload` |
 | z-test loop (`ztest_loop_cycles`) | at most 4 cycles | 4 | bench |
-| SLVT share | at most 28% of cells | lane 7.1%, top 7.4% | 019, 020 |
+| SLVT share | at most 28% of cells | lane 7.1%, top 7.4% | 019, 021 |
 | lane outline | about 1.4:1, die at most 25,690 um2 | 188.78 x 136.08 um (25,690 um2, 1.39:1), 58.4% finished | 019 |
 | top channels | at most 12 um | 10.03 um | 006 |
-| routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7, no violation at sign-off | 019, 020 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.38% VDD, 0.44% VSS; top 1.41% VDD, 2.49% VSS | 019, 020 |
-| lanes' clock arrival | within 30 ps of the top's mean | missed at SS: u_lane0 -35.0 ps, u_lane5 -33.6 ps, lanes 1 to 4 -27.6 to -30.0 ps; every lane within 21 ps at FF; every ring hop within its window, least margin 16.7 ps | 020 |
+| routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7, no violation at sign-off | 019, 021 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.38% VDD, 0.44% VSS; top 1.41% VDD, 2.49% VSS | 019, 021 |
+| lanes' clock arrival | within 30 ps of the top's mean | every lane within 5.1 ps at SS and 13.3 ps at FF; every ring hop within its window, least margin 16.7 ps | 021 |
 | withdrawn `fakeram_256x128` | none in any netlist | none | CI, checks |
-| scan | nine chains a level, full scan | lane 8,121 scan flops; top 9 chains through lanes 0 to 5 and then its own segment, 53,501 registers; every chain shifted, and no chain ends on a synchronizer | 019, 020 |
+| scan | nine chains a level, full scan | lane 8,121 scan flops; top 9 chains through lanes 0 to 5 and then its own segment, 53,501 registers; every chain shifted, and no chain ends on a synchronizer | 019, 021 |
 | lane size | `STRIP_ROWS` 8 to 12 nearest the plan | 53,133 cells at `STRIP_ROWS` = 8 | 012 |
-| mutants | 26 of 30 and 14 of 20 | lane 30 and 19, top 30 and 19 | 019, 020 |
+| mutants | 26 of 30 and 14 of 20 | lane 30 and 19, top 30 and 19 | 019, 021 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 98.5% | a0b5e4f |
 
 ## Closed and open
 
 Closed in the last runs:
 
-- Both levels read SIGNOFF PASS (runs 019 and 020), and the top's levels check finds the lane's pass on the same GDS.
+- Both levels read SIGNOFF PASS (runs 019 and 021), and the top's levels check finds the lane's pass on the same GDS.
+- Lanes' clock arrival: the top's trunk runs among signal wires (up to 10.6 fF of coupling a net) where the tree times it as a lone wire, so the top's registers came about 20 ps later than the aim. The ECO now moves buffers of the lanes' branch to RVT (16 in run 021): every lane within 5.1 ps of the top's mean at SS, against 35.0 ps in run 020.
+- The ECO's port register search takes only ports with a budget against `clk`, as sign-off does; it no longer moves the reset synchronizer's clock buffer. Run 021's ECO put in 9 hold buffers where run 020's put in 87; how much of that comes from this change and how much from the later lanes was not measured.
 - Lane port skew: the ECO moves the leaf clock buffer of an early port register to a slower Vt flavour, which keeps every wire (-51.7 to -41.7 ps, worst port register +44.4 ps).
 - Top: the `test_mode` net is buffered in placement again, clones of clock taps stand among their loads, and the ECO reroutes its hold and slew edits (26.4 minutes, 0 violations in run 020).
 - The scan regrouping no longer moves a buffer that also feeds logic, which had failed run 018's equivalence.
@@ -61,10 +61,9 @@ Closed in the last runs:
 
 Open:
 
-- The lanes' clock arrival at SS misses the specification's 30 ps by 5 ps on lanes 0 and 5 (run 020, `signoff/pending`). The cause is not found. Flat timing and sign-off pass.
-- The ECO's port register search also takes inputs with no port budget. On the top it moved the reset synchronizer's leaf buffer, which sign-off does not ask for.
+- The top's tree still times its trunk as a lone wire; the ECO trims what that leaves. Mending the model needs a rebuild of the top from its tree.
 - The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and the lane's hold budget is not in its constraints. Both wait for a rebuild of the lane from its tree.
-- Release 1.0: no clean-checkout `make signoff`, and no `--release` run on the top. The lane's `--release` run reads SIGNOFF PASS.
+- Release 1.0: no clean-checkout `make signoff`. The lane's `--release` run reads SIGNOFF PASS.
 - CI passed in 1,248 s (20.8 minutes) in a clean-clone trial with an empty HOME at commit a6b78bc, beside another sign-off run, against an aim of 20 minutes.
 
 Longer notes on every known weakness are in the integration notes (`doc/integration.rst`) and the run records.
