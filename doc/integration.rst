@@ -165,7 +165,7 @@ through a four-phase handshake whose request passes ``d2c_sync``, and the
 status copy returns the same way.
 
 The clock arrival at the top's own registers, from the pin, at sign-off's
-corners (``d2c_top_<corner>.clock`` of the hand-off, run 015):
+corners (``d2c_top_<corner>.clock`` of the hand-off, run 021):
 
 .. list-table::
    :header-rows: 1
@@ -180,49 +180,51 @@ corners (``d2c_top_<corner>.clock`` of the hand-off, run 015):
    * - ``clk``
      - 4,707
      - slow
-     - 588.2
-     - 34.5
-     - 668.7
+     - 590.7
+     - 33.9
+     - 627.8
    * - ``clk``
      - 4,707
      - typical
-     - 443.5
-     - 26.2
-     - 544.1
+     - 444.8
+     - 25.8
+     - 503.6
    * - ``clk``
      - 4,707
      - fast
-     - 360.1
-     - 21.7
-     - 468.9
+     - 361.3
+     - 21.3
+     - 432.5
    * - ``ring_clk``
      - 92
      - slow
-     - 217.9
-     - 34.5
-     - 668.7
+     - 215.2
+     - 33.9
+     - 622.5
    * - ``ring_clk``
      - 92
      - typical
-     - 167.1
-     - 26.2
-     - 544.1
+     - 164.8
+     - 25.8
+     - 503.6
    * - ``ring_clk``
      - 92
      - fast
-     - 138.2
-     - 21.7
-     - 468.9
+     - 136.0
+     - 21.3
+     - 432.5
 
 The lanes' clock pins load the top's tree through their Liberty views, so
 these figures are estimates. The least and greatest figures of the top's
-files are the same for both clocks, which is not explained yet (the lane's
-files differ by clock). The mean figures are per clock. The lanes' registers
-are aimed at the same arrival as the top's, but after routing ``u_lane0`` and
-``u_lane5`` came about 56 ps early at SS (runs 014 and 015). The lanes'
-``ring_clk`` pins hang on a spine in the ring's direction, so the lanes'
-ring registers trail the top's by up to 521 ps at SS. The ring's paths are
-timed at 100 MHz and pass.
+files are nearly the same for both clocks, which is not explained yet (the
+lane's files differ by clock). The mean figures are per clock. The lanes'
+registers are aimed at the top's mean by the tree and trimmed after routing
+by the ECO, which moves buffers of the lanes' branch to another Vt flavour.
+In run 021 every lane's mean register arrival is within 5.1 ps of the top's
+at SS and 13.3 ps at FF, by the flat check with both levels' parasitics. The
+lanes' ``ring_clk`` pins hang on a spine in the ring's direction, so the
+lanes' ring registers trail the top's by up to 534 ps at SS. The ring's paths
+are timed at 100 MHz and pass.
 
 Resets
 ======

@@ -144,6 +144,14 @@ A whole ``signoff run --record`` at 8 jobs took 77 minutes:
     figures: ... power_mw=430.1 period_ns=1 setup_slack_ns=0.009506 hold_slack_ns=0.00674
     SIGNOFF PASS d2c_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``make handoff`` then wrote both levels' views, the lane's from run 019 and
+the top's from this run:
+
+::
+
+    handoff_manifest: PASS: 28 files, 10 estimates, commit fb38cde14b3a6990a3de03f2f87c9ab881355667,
+      written to build/handoff/MANIFEST.csv
+
 The worst hold at SS moved from a lane output into the top (+3.1 ps in run
 020) to +28.5 ps on the same kind of path; the worst hold is now inside the
 top, a scan link at FF (+6.7 ps).
