@@ -105,9 +105,8 @@ report_electrical $electrical
 # corner therefore gets the buffer that drives its clock pin in the next slower Vt flavour, or the next faster one if
 # it is late. The flavours share one layout apart from the implant, so every wire stays. The registers are taken in
 # func, with scan_en and test_mode held at 0, and a register counts when a path from an input port with an input
-# delay against clk ends on it or its output reaches an output port with an output delay against clk: the ports that
-# have a budget. Run 020 took every input, and moved the clock driver of the top's reset synchronizer, which rst_n
-# reaches through a set_max_delay bound only and sign-off's port skew does not count.
+# delay against clk ends on it or its output reaches an output port with an output delay against clk. Ports with no
+# budget, such as rst_n behind its set_max_delay, are left out, as sign-off leaves them out.
 set skew_corner [lindex $::env(CORNERS) 0]
 if {[info commands ::clock_arrival::measure] eq ""} {
   source /opt/signoff/sdc.tcl
@@ -126,8 +125,12 @@ foreach name {scan_en test_mode} {
 # The ports with a budget against clk, as the level's SDC writes them, one set_input_delay or set_output_delay a line.
 set budgeted {set_input_delay {} set_output_delay {}}
 foreach line [split $sdc_text "\n"] {
-  if {![regexp {^(set_input_delay|set_output_delay) .*-clock \[get_clocks \{clk\}\].*\[get_ports \{([^\}]+)\}\]$} $line \
-        -> command names]} continue
+  if {![regexp {^set_(input|output)_delay } $line]} continue
+  if {![regexp {^(set_input_delay|set_output_delay) .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{([^\}]+)\}\]$} $line \
+        -> command clock names]} {
+    utl::error FLW 1030 "unparsed line in 5_route.sdc: '$line'"
+  }
+  if {$clock ne "clk"} continue
   foreach name $names {
     if {![regexp {^(clk|ring_clk|scan_en|test_mode)$} $name]} { dict lappend budgeted $command $name }
   }
@@ -174,9 +177,11 @@ for {set round 0} {$round < 3} {incr round} {
   set worst 0
   set worst_name ""
   set changed 0
+  set counted 0
   dict for {pin corners} $latencies {
     set name [get_full_name [$pin instance]]
     if {![dict exists $port_registers $name]} continue
+    incr counted
     set offset [expr {([dict get $corners $skew_corner] - $mean) * 1e12}]
     if {abs($offset) > abs($worst)} {
       set worst $offset
@@ -204,26 +209,23 @@ for {set round 0} {$round < 3} {incr round} {
     incr changed
   }
   utl::info FLW 1017 [format "%d port registers of clk, worst %+.1f ps from the mean at %s (%s)" \
-    [dict size $port_registers] $worst $skew_corner $worst_name]
+    $counted $worst $skew_corner $worst_name]
   if {!$changed} break
 }
 utl::info FLW 1018 "$skew_swaps clock drivers moved to another Vt flavour for port skew"
 
 # LANE CLOCK ARRIVAL
-# A level built of lanes holds each lane's mean register clock arrival within 30 ps of the mean of its own registers
-# (the specification's clock plan). The tree aims each lane's clk pin with every wire above the taps timed as a lone
-# wire. Run 020's extraction bears that out on the lanes' branch, which runs alone along the west edge (0.070 fF/um,
-# under 1 fF of coupling a net, the pins within 5 ps of the aim), but not on the top's trunk, which runs among signal
-# wires: 7.1 fF of coupling on its root net, 10.6 fF on the east tap's feed. The east tap came 22 ps later than the
-# aim, the top's registers with it, and the lanes' registers 28 to 35 ps ahead of the top's mean at the slow corner.
-# Here, on the extracted database, a lane's mean register arrival is its clk pin's arrival plus the lane's insertion
-# delay from its views, and the top's mean is that of its own registers, both the latest arrival at each corner. A
-# lane more than 10 ps from the top's mean at the slow corner gets one buffer of its branch moved to the next slower
-# Vt flavour, or the next faster one if it is late, nearest the lane first; a buffer that feeds other lanes too moves
-# only if each of them is more than 10 ps off the same way. The flavours share one layout, so every wire stays.
+# The tree times the top's trunk as a lone wire, but the trunk is routed among signal wires and lands about 20 ps later
+# than aimed, while the lanes' branch runs alone and lands on its aim. Each lane more than 10 ps from the top's mean
+# register arrival at the slow corner has its branch buffers slowed one Vt flavour at a time, nearest the lane first,
+# which keeps every wire. A buffer shared with other lanes moves only when all of them are off the same way. Both means
+# use the latest arrival, as the lane's insertion file does.
 set lane_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "d2c_lane"} { lappend lane_insts $inst }
+}
+if {[info exists ::env(D2C_LANE_VIEWS)] && ![llength $lane_insts]} {
+  utl::error FLW 1028 "the level reads lane views, and no instance of d2c_lane is in its database"
 }
 set lane_swaps 0
 if {[llength $lane_insts]} {
@@ -240,7 +242,7 @@ if {[llength $lane_insts]} {
     }
     close $stream
     if {![dict exists $insertion $corner] || ![string is double -strict [dict get $insertion $corner]]} {
-      utl::error FLW 1021 "no clk insertion delay in $file"
+      utl::error FLW 1031 "no clk insertion delay in $file"
     }
   }
   # {corner ps}: the latest rising arrival at a pin at each corner.
@@ -266,7 +268,7 @@ if {[llength $lane_insts]} {
         set pin [get_pins [$inst getName]/clk]
         set arrival [latest_arrival $pin]
         if {![dict exists $arrival $corner]} {
-          utl::error FLW 1022 "[$inst getName]/clk has no clk arrival at the $corner corner"
+          utl::error FLW 1032 "[$inst getName]/clk has no clk arrival at the $corner corner"
         }
         dict set offsets $corner [$inst getName] \
           [expr {[dict get $arrival $corner] + [dict get $insertion $corner] - $mean}]
@@ -293,10 +295,20 @@ if {[llength $lane_insts]} {
       dict lappend below [$driver getName] [$inst getName]
       set net [[$driver findITerm A] getNet]
     }
-    if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
-      utl::error FLW 1022 "[$inst getName]/clk does not trace back to the clk port"
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+      utl::error FLW 1033 "[$inst getName]/clk does not trace back to the clk port"
     }
     dict set branch [$inst getName] $buffers
+  }
+
+  # Branch buffers must drive nothing but other branch buffers and lane clock pins.
+  dict for {buffer lanes_below} $below {
+    foreach iterm [[[[$block findInst $buffer] findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $below [$load getName]] || [[$load getMaster] getName] eq "d2c_lane"} continue
+      utl::error FLW 1029 "lane branch buffer $buffer also drives [$load getName], which is no lane and no branch buffer"
+    }
   }
   set done {}
   for {set round 0} {$round < 40} {incr round} {
@@ -336,11 +348,23 @@ if {[llength $lane_insts]} {
     utl::info FLW 1024 [format "%s: %+.1f ps from the mean at %s, branch buffer %s moved from %s to %s" $worst \
       $offset $skew_corner {*}$moved]
   }
-  dict for {corner offsets} [lane_offsets $lane_insts $insertion] {
-    utl::info FLW 1025 [format "lanes' mean clk arrival from the level's mean at %s: %s" $corner \
-      [join [lmap {name offset} $offsets {format "%s %+.1f ps" $name $offset}] ", "]]
-  }
   utl::info FLW 1026 "$lane_swaps lane branch buffers moved to another Vt flavour for clock arrival"
+
+  # The lanes must end within the specification's 30 ps at every corner.
+  proc lane_offset_limit {lane_insts insertion} {
+    set over {}
+    dict for {corner offsets} [lane_offsets $lane_insts $insertion] {
+      utl::info FLW 1025 [format "lanes' mean clk arrival from the level's mean at %s: %s" $corner \
+        [join [lmap {name offset} $offsets {format "%s %+.1f ps" $name $offset}] ", "]]
+      dict for {name offset} $offsets {
+        if {abs($offset) > 30} { lappend over [format "%s %+.1f ps at %s" $name $offset $corner] }
+      }
+    }
+    if {[llength $over]} {
+      utl::error FLW 1027 "lanes more than 30 ps from the level's mean clk arrival: [join $over {, }]"
+    }
+  }
+  lane_offset_limit $lane_insts $insertion
 }
 
 if {!$skew_swaps && !$lane_swaps && ![violations] && ![llength $electrical]} {
@@ -782,3 +806,6 @@ report_wns
 report_worst_slack -min
 violations
 report_electrical [electrical_violators]
+if {[llength $lane_insts]} {
+  lane_offset_limit $lane_insts $insertion
+}
