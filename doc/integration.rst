@@ -517,6 +517,9 @@ checked.
    * - The top's tree aims the lanes' pins with its trunk timed as a lone wire, but the trunk runs among signal wires (up to 10.6 fF of coupling a net), so the top's registers land about 20 ps later than the aim. The ECO trims the lanes' branch by Vt instead (16 buffers to RVT in run 021, lanes within 5.1 ps at SS and 13.3 ps at FF); the tree's own model of the trunk is not mended, which needs a rebuild from the tree
      - 020, 021
      - run 021
+   * - The ECO's trim of the lanes' branch aims at SS only, so at FF lanes 2 and 3 sit 12.8 and 13.3 ps ahead of the top's mean. It reads slew again only in its last report, which does not stop the stage
+     - 021
+     - run 021
    * - The lane's hold budget at its ports is derived in the specification but is not in its constraints. Put there, it fails the lane as built at FF by up to 37.8 ps on ``m_color_tdata``
      - 016
      - specification, Clock arrival and hold budgets

@@ -92,9 +92,11 @@ Changes
   level's SDC gives a delay against ``clk``. Run 020 took every input and
   moved the clock driver of ``u_core_reset_sync.u_sync.stage[0]``, which
   ``rst_n`` reaches through a ``set_max_delay`` bound only. On the lane the
-  search now holds 107 registers rather than 221, makes the same one move,
-  and the lane's ``5_route.odb``, ``6_final.odb`` and GDS are byte for byte
-  those of run 019, so the lane's sign-off stands.
+  search now finds 107 instances (106 registers, the number that sign-off's
+  port skew counts, and one clock gate) rather than 221, makes the same one
+  move, and the lane's ``5_route.odb``, ``6_final.odb`` and GDS are byte for
+  byte those of run 019, so the lane's sign-off stands. FLW-1017 printed
+  the number of instances, not registers, in this run.
 
 The step was first run on a copy of run 020's final database with its SPEF
 (16 buffers moved, lanes from -31.5 to -38.8 ps to -2.9 to -7.6 ps at SS).
@@ -152,6 +154,15 @@ the top's from this run:
     handoff_manifest: PASS: 28 files, 10 estimates, commit fb38cde14b3a6990a3de03f2f87c9ab881355667,
       written to build/handoff/MANIFEST.csv
 
+``signoff run --release`` on the same database, in its own output folder
+at 10 jobs (73 minutes), applies the release bars and compares the figures
+with ``runs/signoff.csv``:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS d2c_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The worst hold at SS moved from a lane output into the top (+3.1 ps in run
 020) to +28.5 ps on the same kind of path; the worst hold is now inside the
 top, a scan link at FF (+6.7 ps).
@@ -207,6 +218,36 @@ At SS the lanes now sit 0.7 to 5.1 ps ahead of the top's mean, within the
 most delay buffers in the tree, sit 12.8 and 13.3 ps ahead: an RVT buffer
 adds less at FF than at SS, and the step aims at SS only.
 
+Guards added after the run
+--------------------------
+
+A review of the change against sign-off's port registers and the
+specification's clock plan found no fault that acts on this database, and
+these gaps, which the ECO closes from flow commit 7016fba:
+
+- The step did not fail when a lane stayed more than 30 ps off, at SS or
+  at FF. It now stops (FLW-1027) after its swaps and again after the ECO's
+  last extraction.
+- A top whose database held no ``d2c_lane`` instance skipped the step
+  without a word. It now stops (FLW-1028).
+- Nothing checked that a branch buffer drives only branch buffers and lane
+  pins. It now stops (FLW-1029) on any other load.
+- A ``set_input_delay`` or ``set_output_delay`` line of the SDC in another
+  form, for example wrapped on two lines, was passed over. It now stops
+  (FLW-1030).
+- FLW-1017 counted instances, clock gates included. It now counts
+  registers: 378 on the top, sign-off's figure.
+
+The new stop was seen once on a bad input: with the lane's slow insertion
+delay lowered by 100 ps in a copy of its views, the step on run 021's final
+database moved the 9 buffers left in LVT and then stopped:
+
+::
+
+    [INFO FLW-1026] 9 lane branch buffers moved to another Vt flavour for clock arrival
+    [ERROR FLW-1027] lanes more than 30 ps from the level's mean clk arrival: u_lane0 -86.4 ps at slow,
+      u_lane1 -73.0 ps at slow, u_lane2 -68.5 ps at slow, ...
+
 Not done
 --------
 
@@ -214,6 +255,12 @@ Not done
   the trunk, or a trunk routed alone like the lanes' branch, would put the
   aim right at the tree and leave the ECO nothing to trim; either needs a
   rebuild of the top from its tree.
+- The trim aims at SS only. At FF the lanes whose branches hold the most
+  delay buffers sit 13.3 ps ahead, since an RVT buffer adds less there.
+- Swaps toward a faster flavour would move LVT buffers to SLVT, which counts
+  against the SLVT share. None was needed here.
+- After the swaps the ECO does not read slew again until its last report,
+  which does not stop the stage. Sign-off's electrical check passed.
 - The ECO's trim reads the lane's insertion delay from its views (latest
   arrival at each corner) and the flow's extraction before its hold
   buffers, not the flat check's joined parasitics. On this run the ECO's

@@ -312,7 +312,9 @@ The project's own checks, each seen failing once on a bad input, are in
 sign-off run, written by ``signoff run --record`` (run 019 for the lane, run 021 for the top).
 
 The lane's whole sign-off run of run 019 read SIGNOFF PASS with 28 checks
-passed, and the top's of runs 020 and 021 SIGNOFF PASS with 29. The top's run 017
+passed, and the top's of runs 020 and 021 SIGNOFF PASS with 29. With
+``--release``, in folders of their own, the lane's run 019 read SIGNOFF PASS
+with 29 checks and the top's run 021 with 30. The top's run 017
 read SIGNOFF FAIL with 25 checks passed, and run 018's was stopped when
 equivalence failed. The
 lane's earlier run 016 read SIGNOFF OPEN (27 passed). Earlier runs:

@@ -13,10 +13,10 @@ with `fakeram_256x64` memories only, nine a lane and 54 in all.
 Both levels are signed off, and every one of the project's own checks
 passes at both. The lane's run 019 (flow commit 1cb2f67) and the top's run
 021 (flow commit eb0e634, run 020's route with its ECO run again) read
-SIGNOFF PASS with 28 and 29 checks passed. Release 1.0 is not declared: no
-`make signoff` has run in one go from an empty build folder, and the figures
-below come from stage-by-stage runs under make. `signoff run --release` reads
-SIGNOFF PASS on the lane (29 checks); on the top see the runs table.
+SIGNOFF PASS with 28 and 29 checks passed, and `signoff run --release` reads
+SIGNOFF PASS on both (29 and 30 checks). Release 1.0 is not declared, because
+no `make signoff` has run in one go from an empty build folder. The figures
+below come from stage-by-stage runs under make.
 
 ![routed top](runs/img/d2c_top_routed.png)
 
@@ -63,7 +63,7 @@ Open:
 
 - The top's tree still times its trunk as a lone wire; the ECO trims what that leaves. Mending the model needs a rebuild of the top from its tree.
 - The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and the lane's hold budget is not in its constraints. Both wait for a rebuild of the lane from its tree.
-- Release 1.0: no clean-checkout `make signoff`. The lane's `--release` run reads SIGNOFF PASS.
+- Release 1.0: no clean-checkout `make signoff`. The `--release` runs read SIGNOFF PASS at both levels (lane on run 019, top on run 021).
 - CI passed in 1,248 s (20.8 minutes) in a clean-clone trial with an empty HOME at commit a6b78bc, beside another sign-off run, against an aim of 20 minutes.
 
 Longer notes on every known weakness are in the integration notes (`doc/integration.rst`) and the run records.
