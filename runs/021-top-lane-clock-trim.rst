@@ -238,6 +238,11 @@ these gaps, which the ECO closes from flow commit 7016fba:
 - FLW-1017 counted instances, clock gates included. It now counts
   registers: 378 on the top, sign-off's figure.
 
+With flow commit 7016fba the lane's and the top's ECO and finishing stages
+ran again under make and wrote the same bytes as run 021 (top
+``6_final.odb``, GDS and netlist with equal MD5), so the sign-off and release
+runs above stand for the committed flow.
+
 The new stop was seen once on a bad input: with the lane's slow insertion
 delay lowered by 100 ps in a copy of its views, the step on run 021's final
 database moved the 9 buffers left in LVT and then stopped:
