@@ -130,20 +130,28 @@ lane-early: lane-place
 	signoff run signoff/d2c_lane.toml --early $(lane_RESULTS)/3_3_place_gp.odb --out build/signoff-early/d2c_lane
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS with its ECO, then the lane's sign-off, the top's (which reads the lane's
-# run) and the project's own checks. A level that fails does not stop the next one, and the target fails at the end.
+# Every level from a clean checkout to GDS with its ECO, then each level's sign-off and the project's own checks. The
+# lane's sign-off and checks run beside the top's flow, on the cores the top's 12 threads leave; the top's sign-off
+# starts once both are done. A level that fails does not stop the next one, and the target fails at the end.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_LANE_JOBS ?= 3
+SIGNOFF_STATUS := d2c_lane checks-lane top-final d2c_top checks-top
 
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-final
-	$(MAKE) top-final LANE_VIEW_STAGE=final
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/d2c_lane.toml --out $(SIGNOFF_OUT)/d2c_lane; echo $$? >$(SIGNOFF_OUT)/d2c_lane.status
-	signoff run signoff/d2c_top.toml --out $(SIGNOFF_OUT)/d2c_top; echo $$? >$(SIGNOFF_OUT)/d2c_top.status
-	$(MAKE) checks-lane checks-top LANE_VIEW_STAGE=final; echo $$? >$(SIGNOFF_OUT)/checks.status
-	@cat $(SIGNOFF_OUT)/d2c_lane.status $(SIGNOFF_OUT)/d2c_top.status $(SIGNOFF_OUT)/checks.status | \
-	  awk '$$1 != 0 { failed = 1 } END { if (NR != 3 || failed) { print "signoff: a level or a check failed"; exit 1 } }'
+	rm -f $(foreach s,$(SIGNOFF_STATUS),$(SIGNOFF_OUT)/$(s).status)
+	( signoff run signoff/d2c_lane.toml -j $(SIGNOFF_LANE_JOBS) --out $(SIGNOFF_OUT)/d2c_lane; \
+	    echo $$? >$(SIGNOFF_OUT)/d2c_lane.status; \
+	  $(MAKE) checks-lane; echo $$? >$(SIGNOFF_OUT)/checks-lane.status ) & \
+	$(MAKE) top-final LANE_VIEW_STAGE=final; echo $$? >$(SIGNOFF_OUT)/top-final.status; wait
+	if [ "$$(cat $(SIGNOFF_OUT)/top-final.status)" = 0 ]; then \
+	  signoff run signoff/d2c_top.toml --out $(SIGNOFF_OUT)/d2c_top; echo $$? >$(SIGNOFF_OUT)/d2c_top.status; \
+	  $(MAKE) checks-top LANE_VIEW_STAGE=final; echo $$? >$(SIGNOFF_OUT)/checks-top.status; fi
+	@for s in $(SIGNOFF_STATUS); do printf '%s %s\n' $$s "$$(cat $(SIGNOFF_OUT)/$$s.status 2>/dev/null || echo missing)"; done | \
+	  awk '{ print "signoff: " $$1 ": " ($$2 == "0" ? "pass" : "FAIL (" $$2 ")") } $$2 != "0" { failed = 1 } \
+	    END { if (NR != 5 || failed) { print "signoff: a level or a check failed"; exit 1 } }'
 
 -include flow/checks.mk
 
