@@ -25,6 +25,7 @@ help:
 # LEVEL TEMPLATE
 # $(1) short name, $(2) design name, $(3) RTL files
 define level
+$(1)_DESIGN := $(2)
 $(1)_WORK := $(abspath $(BUILD)/$(2))
 $(1)_STAMPS := $(BUILD)/$(2)/stamps
 $(1)_RESULTS := $(BUILD)/$(2)/results/asap7/$(2)/base
@@ -180,6 +181,16 @@ top-image-routed:
 	  D2C_IMAGE_RESOLUTION=1.2 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/xdg \
 	  openroad -no_init -exit $(SCRIPTS)/layout_image.tcl
 	@test -s runs/img/d2c_top_routed.png
+
+# SCAN LINKS
+# A report of each scan link's buffers, length and distance on a level's final database, for the specification's note
+# on chain 8's long links at the top. It fails where the links do not follow the chain file.
+.PHONY: lane-chain-links top-chain-links
+lane-chain-links top-chain-links: %-chain-links:
+	@mkdir -p build/reports
+	D2C_DESIGN=$($*_DESIGN) D2C_DB=$($*_RESULTS)/6_final.odb D2C_CHAINS=$(BUILD)/$($*_DESIGN)/scan_chains.txt \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/chain_links.tcl >build/reports/$($*_DESIGN)_chain_links.rpt; \
+	  status=$$?; cat build/reports/$($*_DESIGN)_chain_links.rpt; exit $$status
 
 .PHONY: FORCE
 FORCE:
