@@ -265,4 +265,10 @@ Since the review, DR-18 has an own check. ``scripts/scan_ends.tcl`` traces
 each ``scan_out`` port of the final database to its last register and fails
 where that register samples a crossing or a raw reset, by the same rule as the
 tree stage. It passes on runs 016 and 017 and fails on the chain 1 case above.
-DR-19 is not acted on.
+For DR-19, ``make top-chain-links`` reports every scan link with its
+buffers, wire length and driver-to-sink distance, and fails where a link
+leaves the chain file. On the lane's clock tree database of the
+clean-checkout ``make signoff`` at commit 1b1c2e6 it lists 8,130
+links with 477 buffers and inverters, the longest 168.4 um. It has not yet
+run on a final top database, so the specification's note on chain 8's cost
+is not written.

@@ -64,7 +64,7 @@ Open:
 - The top's tree still times its trunk as a lone wire; the ECO trims what that leaves. Mending the model needs a rebuild of the top from its tree.
 - The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and the lane's hold budget is not in its constraints. Both wait for a rebuild of the lane from its tree.
 - Release 1.0: no clean-checkout `make signoff`. The `--release` runs read SIGNOFF PASS at both levels (lane on run 019, top on run 021).
-- CI passed in 1,248 s (20.8 minutes) in a clean-clone trial with an empty HOME at commit a6b78bc, beside another sign-off run, against an aim of 20 minutes.
+- CI passed in 1,390 s (23.2 minutes) in a clean-clone trial with an empty HOME at commit 1b1c2e6, beside the lane's flow on 8 threads, against an aim of 20 minutes. The lane's synthesis and placement (1,183 s) are its longest path.
 
 Longer notes on every known weakness are in the integration notes (`doc/integration.rst`) and the run records.
 
@@ -101,8 +101,9 @@ signed off.
 | `make ci` | the test command: model tests, case and memory-list checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement with its checks, and `signoff run --early` on both levels |
 | `make lane-STAGE`, `make top-STAGE` | one level's flow up to a stage (`synth`, `floorplan`, `place`, `detail`, `cts`, `grt`, `route`, `eco`, `final`) |
 | `make top-lane-views LANE_VIEW_STAGE=final` | the lane's LEF and its Liberty at each corner, one session a corner, from its final database |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at the lane and then the top, and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks at the lane beside the top's flow, and at the top after it |
 | `make checks-lane`, `make checks-top` | the project's own checks on each level's final results |
+| `make lane-chain-links`, `make top-chain-links` | a report of every scan link's buffers, wire length and distance on a level's final database |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty a corner, netlist, sign-off SPEF a corner, mode SDCs and `MANIFEST.csv` for each level, under `build/handoff` |
 
 `build/` is made by the flow and is not committed; link it to a cache folder to
