@@ -306,6 +306,20 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - 83.5% with the lanes
      - 7.4%
      - 021-top-lane-clock-trim
+   * - 022
+     - 1b1c2e6
+     - lane and top
+     - ``make signoff`` from an empty build folder; the lane SIGNOFF PASS (29 checks), the same GDS as run 019; the top stopped in its ECO
+     - +3.6 lane (sign-off)
+     - 0.0
+     - +7.8 lane (sign-off)
+     - 0
+     - 0
+     - 25,690 lane die
+     - as run 019
+     - as run 019
+     - 7.1% lane
+     - 022-clean-checkout-signoff
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``. ``signoff.csv`` holds the main figures of the last whole

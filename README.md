@@ -15,7 +15,9 @@ passes at both. The lane's run 019 (flow commit 1cb2f67) and the top's run
 021 (flow commit eb0e634, run 020's route with its ECO run again) read
 SIGNOFF PASS with 28 and 29 checks passed, and `signoff run --release` reads
 SIGNOFF PASS on both (29 and 30 checks). Release 1.0 is not declared, because
-no `make signoff` has run in one go from an empty build folder. The figures
+no `make signoff` has yet finished from an empty build folder. Run 022, at
+commit 1b1c2e6, rebuilt the lane byte for byte as run 019 (SIGNOFF PASS, 29
+checks, own checks pass) and was stopped in the top's ECO stage. The figures
 below come from stage-by-stage runs under make.
 
 ![routed top](runs/img/d2c_top_routed.png)
@@ -63,7 +65,7 @@ Open:
 
 - The top's tree still times its trunk as a lone wire; the ECO trims what that leaves. Mending the model needs a rebuild of the top from its tree.
 - The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and the lane's hold budget is not in its constraints. Both wait for a rebuild of the lane from its tree.
-- Release 1.0: no clean-checkout `make signoff`. The `--release` runs read SIGNOFF PASS at both levels (lane on run 019, top on run 021).
+- Release 1.0: no clean-checkout `make signoff` has finished. Run 022 finished the lane and stopped in the top's ECO. The `--release` runs read SIGNOFF PASS at both levels (lane on run 019, top on run 021).
 - CI passed in 1,390 s (23.2 minutes) in a clean-clone trial with an empty HOME at commit 1b1c2e6, beside the lane's flow on 8 threads, against an aim of 20 minutes. The lane's synthesis and placement (1,183 s) are its longest path.
 
 Longer notes on every known weakness are in the integration notes (`doc/integration.rst`) and the run records.
