@@ -133,9 +133,11 @@ lane-early: lane-place
 # SIGN-OFF
 # Every level from a clean checkout to GDS with its ECO, then each level's sign-off and the project's own checks. The
 # lane's sign-off and checks run beside the top's flow, on the cores the top's 12 threads leave; the top's sign-off
-# starts once both are done. A level that fails does not stop the next one, and the target fails at the end.
+# starts once both are done. A level that fails does not stop the next one, and the target fails at the end. Both
+# levels run with the release bars (--release: nothing may be open), so the release verdict needs no second run.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LANE_JOBS ?= 3
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_STATUS := d2c_lane checks-lane top-final d2c_top checks-top
 
 .PHONY: signoff
@@ -143,12 +145,12 @@ signoff:
 	$(MAKE) lane-final
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(foreach s,$(SIGNOFF_STATUS),$(SIGNOFF_OUT)/$(s).status)
-	( signoff run signoff/d2c_lane.toml -j $(SIGNOFF_LANE_JOBS) --out $(SIGNOFF_OUT)/d2c_lane; \
+	( signoff run signoff/d2c_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_LANE_JOBS) --out $(SIGNOFF_OUT)/d2c_lane; \
 	    echo $$? >$(SIGNOFF_OUT)/d2c_lane.status; \
 	  $(MAKE) checks-lane; echo $$? >$(SIGNOFF_OUT)/checks-lane.status ) & \
 	$(MAKE) top-final LANE_VIEW_STAGE=final; echo $$? >$(SIGNOFF_OUT)/top-final.status; wait
 	if [ "$$(cat $(SIGNOFF_OUT)/top-final.status)" = 0 ]; then \
-	  signoff run signoff/d2c_top.toml --out $(SIGNOFF_OUT)/d2c_top; echo $$? >$(SIGNOFF_OUT)/d2c_top.status; \
+	  signoff run signoff/d2c_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/d2c_top; echo $$? >$(SIGNOFF_OUT)/d2c_top.status; \
 	  $(MAKE) checks-top LANE_VIEW_STAGE=final; echo $$? >$(SIGNOFF_OUT)/checks-top.status; fi
 	@for s in $(SIGNOFF_STATUS); do printf '%s %s\n' $$s "$$(cat $(SIGNOFF_OUT)/$$s.status 2>/dev/null || echo missing)"; done | \
 	  awk '{ print "signoff: " $$1 ": " ($$2 == "0" ? "pass" : "FAIL (" $$2 ")") } $$2 != "0" { failed = 1 } \
