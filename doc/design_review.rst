@@ -269,6 +269,11 @@ For DR-19, ``make top-chain-links`` reports every scan link with its
 buffers, wire length and driver-to-sink distance, and fails where a link
 leaves the chain file. On the lane's clock tree database of the
 clean-checkout ``make signoff`` at commit 1b1c2e6 it lists 8,130
-links with 477 buffers and inverters, the longest 168.4 um. It has not yet
-run on a final top database, so the specification's note on chain 8's cost
-is not written.
+links with 477 buffers and inverters, the longest 168.4 um. On the top's
+final database of run 023 (the same layout as run 021) it lists 4,838 links
+with 2,605 buffers and inverters. Chain 8 has 87 links with 54 buffers and
+inverters and 2,467.6 um of routed wire, and its two long links (1,045.8 and
+870.1 um) carry 23 of those buffers. The specification's section on clock
+gates and scan now notes that cost. The report does not check the order of
+the lanes at the top, and takes a net's half-perimeter where the net has no
+wires.

@@ -13,7 +13,10 @@ in the specification and the interface document.
 
 Figures name their run. The lane's database is run 019's, which is run 012's
 layout with one clock buffer moved to another Vt flavour, and the top's is run
-021's, which is run 020's routed database with its ECO run again. Figures of
+021's, which is run 020's routed database with its ECO run again. Run 023,
+``make signoff`` from an empty build folder at commit 34840ea (release 1.0),
+built both again byte for byte and signed them off with the release bars;
+the hand-off is built from run 023. Figures of
 runs 015 to 020 describe earlier top databases and are named as such. Figures that rest on the SRAM's typical-only view or on the lanes'
 timing views (their abstract at the top) are marked as estimates.
 
@@ -66,8 +69,6 @@ Pin positions are those of run 015, in the die's coordinates.
      - top face
      - M9, 25 straps each
      - supply
-
-The chain order is being changed (see Test), which may move the scan pins.
 
 Timing budgets
 --------------
@@ -501,8 +502,9 @@ Known weaknesses and open items
 ===============================
 
 Both levels are signed off: the lane's run 019 and the top's run 021 read
-SIGNOFF PASS. The items below are open or are the limits of what was
-checked.
+SIGNOFF PASS, and run 023 rebuilt both byte for byte from a clean checkout
+and read SIGNOFF PASS with the release bars (release 1.0). The items below
+are open or are the limits of what was checked.
 
 .. list-table::
    :header-rows: 1
@@ -541,9 +543,12 @@ checked.
    * - The top's benches never set ``test_mode``, so the top's reset bypass is covered only at the lane
      - none
      - these notes
-   * - Chain 8's registers lie in the north strip, so its links to and from the south corner are long
-     - DR-19
-     - design review
+   * - Chain 8's registers lie in the north strip, so its links to and from the south corner are long: 1,045.8 and 870.1 um of routed wire with 23 buffers and inverters between them
+     - DR-19, 023
+     - specification, Clock gates and scan
+   * - The top's worst data slew at SS (``wire2965/A``, 317.6 ps) is 2.4 ps under its 320 ps limit
+     - 021, 023
+     - run 023
    * - Sign-off extracts one parasitic corner, so its SS and FF SPEFs are the same file
      - 015
      - hand-off manifest

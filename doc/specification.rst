@@ -563,6 +563,55 @@ ties ``scan_out`` low and leaves ``scan_in`` unread. The top's RTL joins
 last, which moves behind the top's segment. The flop swap and the stitching
 are done on the placed database.
 
+Chain 8's long links
+--------------------
+
+The top's stitching orders each segment by location. Chain 8's segment holds
+the 80 ``ring_clk`` registers of the ring node, which all lie in the north
+strip, while ``u_lane5`` and ``scan_out[8]`` are at the south. The chain
+therefore runs north from the last lane to the ring node and back south to
+its port. The cost is buffers and wire, not timing, since chain 8 shifts on
+``ring_clk`` at 10 ns in both modes and the top's sign-off passes in shift.
+On the top's final database (scan link report, run 023, the same layout as
+run 021):
+
+.. list-table:: Scan links of the top's final database
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - links
+     - links
+     - buffers and inverters
+     - routed wire (um)
+     - longest (um)
+   * - chain 8, all
+     - 87
+     - 54
+     - 2,467.6
+     - 1,045.8
+   * - chain 8, ``u_lane5/scan_out[8]`` to the segment's first register
+     - 1
+     - 13
+     - 1,045.8
+     - 1,045.8
+   * - chain 8, the segment's last register to ``scan_out[8]``
+     - 1
+     - 10
+     - 870.1
+     - 870.1
+   * - chains 0 to 7, each
+     - 593 or 594
+     - 288 to 353
+     - 6,085.9 to 9,339.5
+     - 286.8 to 425.6
+
+The two long links carry 23 of chain 8's 54 buffers and inverters and
+1,915.9 um of its 2,467.6 um of wire. The 2,605 buffers and inverters on all
+4,838 scan links of the top include those that also drive logic, so they are
+not all a cost of scan. A ``scan_out[8]`` on the north edge, or chain 8's
+segment ahead of ``u_lane0``, would save most of the two links; neither is
+planned, because the pins and the chain order are fixed by this section.
+
 Gate and macro enables
 ----------------------
 

@@ -320,12 +320,30 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - as run 019
      - 7.1% lane
      - 022-clean-checkout-signoff
+   * - 023
+     - 34840ea
+     - lane and top
+     - ``make signoff`` from an empty build folder with the release bars; SIGNOFF PASS on the lane (29 checks) and the top (30), the same GDS as runs 019 and 021; release 1.0
+     - +3.6 lane, +9.5 top (sign-off)
+     - 0.0
+     - +7.8 lane, +6.7 top (sign-off)
+     - 0
+     - 0
+     - as runs 019 and 021
+     - as runs 019 and 021
+     - as runs 019 and 021
+     - 7.1% lane, 7.4% top
+     - 023-release-signoff
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``. ``signoff.csv`` holds the main figures of the last whole
 sign-off run, written by ``signoff run --record`` (run 019 for the lane, run 021 for the top).
 
-The lane's whole sign-off run of run 019 read SIGNOFF PASS with 28 checks
+Run 023, ``make signoff`` from an empty build folder at commit 34840ea,
+gave the release verdicts: with the release bars, SIGNOFF PASS with 29 checks
+on the lane and 30 on the top, on the same bytes as runs 019 and 021, whose
+figures ``signoff.csv`` holds and which the record check found within its
+bounds. The lane's whole sign-off run of run 019 read SIGNOFF PASS with 28 checks
 passed, and the top's of runs 020 and 021 SIGNOFF PASS with 29. With
 ``--release``, in folders of their own, the lane's run 019 read SIGNOFF PASS
 with 29 checks and the top's run 021 with 30. The top's run 017

@@ -11,14 +11,13 @@ the register ring through the lanes. The block is built on ASAP7 at 1.0 GHz
 with `fakeram_256x64` memories only, nine a lane and 54 in all.
 
 Both levels are signed off, and every one of the project's own checks
-passes at both. The lane's run 019 (flow commit 1cb2f67) and the top's run
-021 (flow commit eb0e634, run 020's route with its ECO run again) read
-SIGNOFF PASS with 28 and 29 checks passed, and `signoff run --release` reads
-SIGNOFF PASS on both (29 and 30 checks). Release 1.0 is not declared, because
-no `make signoff` has yet finished from an empty build folder. Run 022, at
-commit 1b1c2e6, rebuilt the lane byte for byte as run 019 (SIGNOFF PASS, 29
-checks, own checks pass) and was stopped in the top's ECO stage. The figures
-below come from stage-by-stage runs under make.
+passes at both. **Release 1.0 is declared at commit 34840ea.** From that
+commit, `make signoff` on an empty build folder (run 023) built both levels
+and read SIGNOFF PASS with the release bars (`signoff run --release`) on the
+lane (29 checks) and the top (30 checks), and `make handoff` then wrote every
+hand-off view. The layouts are byte for byte those of the lane's run 019 and
+the top's run 021, so the figures below, which name those runs, are run 023's
+too.
 
 ![routed top](runs/img/d2c_top_routed.png)
 
@@ -53,6 +52,7 @@ commit of each run.
 
 Closed in the last runs:
 
+- Release 1.0 (run 023, commit 34840ea): `make signoff` from an empty build folder gave SIGNOFF PASS with the release bars at both levels and every own check passing, on layouts byte for byte those of runs 019 and 021; `make handoff` wrote both levels' views from it.
 - Both levels read SIGNOFF PASS (runs 019 and 021), and the top's levels check finds the lane's pass on the same GDS.
 - Lanes' clock arrival: the top's trunk runs among signal wires (up to 10.6 fF of coupling a net) where the tree times it as a lone wire, so the top's registers came about 20 ps later than the aim. The ECO now moves buffers of the lanes' branch to RVT (16 in run 021): every lane within 5.1 ps of the top's mean at SS, against 35.0 ps in run 020.
 - The ECO's port register search takes only ports with a budget against `clk`, as sign-off does; it no longer moves the reset synchronizer's clock buffer. Run 021's ECO put in 9 hold buffers where run 020's put in 87; how much of that comes from this change and how much from the later lanes was not measured.
@@ -65,7 +65,6 @@ Open:
 
 - The top's tree still times its trunk as a lone wire; the ECO trims what that leaves. Mending the model needs a rebuild of the top from its tree.
 - The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and the lane's hold budget is not in its constraints. Both wait for a rebuild of the lane from its tree.
-- Release 1.0: no clean-checkout `make signoff` has finished. Run 022 finished the lane and stopped in the top's ECO. The `--release` runs read SIGNOFF PASS at both levels (lane on run 019, top on run 021).
 - CI passed in 1,390 s (23.2 minutes) in a clean-clone trial with an empty HOME at commit 1b1c2e6, beside the lane's flow on 8 threads, against an aim of 20 minutes. The lane's synthesis and placement (1,183 s) are its longest path.
 
 Longer notes on every known weakness are in the integration notes (`doc/integration.rst`) and the run records.
@@ -103,7 +102,7 @@ signed off.
 | `make ci` | the test command: model tests, case and memory-list checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement with its checks, and `signoff run --early` on both levels |
 | `make lane-STAGE`, `make top-STAGE` | one level's flow up to a stage (`synth`, `floorplan`, `place`, `detail`, `cts`, `grt`, `route`, `eco`, `final`) |
 | `make top-lane-views LANE_VIEW_STAGE=final` | the lane's LEF and its Liberty at each corner, one session a corner, from its final database |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks at the lane beside the top's flow, and at the top after it |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run --release` and the project's own checks at the lane beside the top's flow, and at the top after it |
 | `make checks-lane`, `make checks-top` | the project's own checks on each level's final results |
 | `make lane-chain-links`, `make top-chain-links` | a report of every scan link's buffers, wire length and distance on a level's final database |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty a corner, netlist, sign-off SPEF a corner, mode SDCs and `MANIFEST.csv` for each level, under `build/handoff` |
