@@ -148,7 +148,207 @@ specification's section on clock gates and scan.
 The hand-off
 ------------
 
-HANDOFF
+The lane's views were written by ``make lane-handoff`` beside the top's
+flow, once the lane's sign-off had written its parasitics, and the top's
+Liberty, clock, LEF, GDS and netlist files beside the top's sign-off, each
+from the level's final database. ``make handoff`` after ``make signoff``
+found those up to date, copied the top's sign-off parasitics and the mode
+constraints, and wrote the manifest:
+
+::
+
+    handoff_manifest: PASS: 28 files, 10 estimates, commit cb8ddaaddbf638395a41a524a5d7dbbc161cb862,
+      written to build/handoff/MANIFEST.csv
+
+The commit is that of the tree at the hand-off: cb8ddaa adds this run's
+records and changes no flow input from 34840ea. The sizes of the top's GDS,
+LEF, netlist, Liberty and SPEF files equal those of the hand-off built on the
+earlier machine from run 021, and the lane's GDS that of run 019; the lane's
+other sizes from that hand-off were lost with its machine and were not
+compared.
+
+.. list-table:: Hand-off files of run 023 (``build/handoff/MANIFEST.csv``)
+   :header-rows: 1
+
+   * - file
+     - view
+     - corner or mode
+     - bytes
+     - MD5 (first 8)
+     - estimate
+   * - ``d2c_lane/d2c_lane.gds``
+     - layout
+     - none
+     - 77,246,688
+     - ``b5f90140``
+     - no
+   * - ``d2c_lane/d2c_lane.lef``
+     - abstract
+     - none
+     - 26,864
+     - ``c7b9b54e``
+     - no
+   * - ``d2c_lane/d2c_lane.v``
+     - netlist
+     - none
+     - 7,122,625
+     - ``9a85ed27``
+     - no
+   * - ``d2c_lane/d2c_lane_slow.lib``
+     - liberty
+     - slow
+     - 231,736
+     - ``3bf33f25``
+     - yes
+   * - ``d2c_lane/d2c_lane_slow.clock``
+     - clock insertion
+     - slow
+     - 164
+     - ``c019b8f7``
+     - yes
+   * - ``d2c_lane/d2c_lane_typical.lib``
+     - liberty
+     - typical
+     - 231,236
+     - ``7a6ad23b``
+     - no
+   * - ``d2c_lane/d2c_lane_typical.clock``
+     - clock insertion
+     - typical
+     - 167
+     - ``13bf6000``
+     - no
+   * - ``d2c_lane/d2c_lane_fast.lib``
+     - liberty
+     - fast
+     - 231,019
+     - ``d215af02``
+     - yes
+   * - ``d2c_lane/d2c_lane_fast.clock``
+     - clock insertion
+     - fast
+     - 161
+     - ``0081d225``
+     - yes
+   * - ``d2c_lane/d2c_lane_SS.spef``
+     - parasitics
+     - SS
+     - 88,984,308
+     - ``767fb0fa``
+     - no
+   * - ``d2c_lane/d2c_lane_TT.spef``
+     - parasitics
+     - TT
+     - 88,984,308
+     - ``767fb0fa``
+     - no
+   * - ``d2c_lane/d2c_lane_FF.spef``
+     - parasitics
+     - FF
+     - 88,984,308
+     - ``767fb0fa``
+     - no
+   * - ``d2c_lane/d2c_lane.func.sdc``
+     - constraints
+     - func
+     - 4,163
+     - ``c43173b6``
+     - no
+   * - ``d2c_lane/d2c_lane.shift.sdc``
+     - constraints
+     - shift
+     - 3,318
+     - ``9034e1f1``
+     - no
+   * - ``d2c_top/d2c_top.gds``
+     - layout
+     - none
+     - 119,948,144
+     - ``59393e30``
+     - no
+   * - ``d2c_top/d2c_top.lef``
+     - abstract
+     - none
+     - 54,411
+     - ``16696d7a``
+     - no
+   * - ``d2c_top/d2c_top.v``
+     - netlist
+     - none
+     - 2,806,650
+     - ``ec3a67c7``
+     - no
+   * - ``d2c_top/d2c_top_slow.lib``
+     - liberty
+     - slow
+     - 440,818
+     - ``79bd0118``
+     - yes
+   * - ``d2c_top/d2c_top_slow.clock``
+     - clock insertion
+     - slow
+     - 161
+     - ``29be0dc8``
+     - yes
+   * - ``d2c_top/d2c_top_typical.lib``
+     - liberty
+     - typical
+     - 439,915
+     - ``07f98e8f``
+     - yes
+   * - ``d2c_top/d2c_top_typical.clock``
+     - clock insertion
+     - typical
+     - 164
+     - ``240654aa``
+     - yes
+   * - ``d2c_top/d2c_top_fast.lib``
+     - liberty
+     - fast
+     - 439,505
+     - ``28c6eb40``
+     - yes
+   * - ``d2c_top/d2c_top_fast.clock``
+     - clock insertion
+     - fast
+     - 161
+     - ``5e4705b7``
+     - yes
+   * - ``d2c_top/d2c_top_SS.spef``
+     - parasitics
+     - SS
+     - 36,781,930
+     - ``344b89cc``
+     - no
+   * - ``d2c_top/d2c_top_TT.spef``
+     - parasitics
+     - TT
+     - 36,781,930
+     - ``344b89cc``
+     - no
+   * - ``d2c_top/d2c_top_FF.spef``
+     - parasitics
+     - FF
+     - 36,781,930
+     - ``344b89cc``
+     - no
+   * - ``d2c_top/d2c_top.func.sdc``
+     - constraints
+     - func
+     - 4,103
+     - ``96c1ff7d``
+     - no
+   * - ``d2c_top/d2c_top.shift.sdc``
+     - constraints
+     - shift
+     - 3,032
+     - ``f5b5afdd``
+     - no
+
+The estimates are the Liberty and clock files that rest on the SRAM's
+typical-only view (the lane's slow and fast) or on the lanes' views (all of
+the top's). The three SPEFs of each level are one extraction under three
+names.
 
 Not done in this run
 --------------------
