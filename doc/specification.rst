@@ -1274,9 +1274,9 @@ lane's configuration names ``fakeram_256x64`` alone.
   module-free file fails.
 
 ``make checks-lane`` and ``make checks-top`` run it on each level's
-synthesized and final netlists. Their last reports
-(``build/checks/d2c_lane/withdrawn.rpt`` and
-``build/checks/d2c_top/withdrawn.rpt``) read:
+synthesized and final netlists. Their last reports, from run 023's
+``make signoff`` (``build/checks/d2c_lane/withdrawn.rpt`` and
+``build/checks/d2c_top/withdrawn.rpt``), read:
 
 ::
 
@@ -1287,10 +1287,9 @@ synthesized and final netlists. Their last reports
     build/signoff/d2c_top/layout/final.v: no fakeram
     check_withdrawn: PASS: 2 netlists, no fakeram_256x128
 
-The lane's report predates the lane's sign-off of run 015, which exported
-the same netlist again (same MD5), and the check gave the same lines on it.
-Neither level's hand-off GDS, LEF, Liberty or netlist names
-``fakeram_256x128``.
+No file of run 023's hand-off (GDS, LEF, Liberty, netlist, SPEF or
+constraints, at either level) contains the string ``fakeram_256x128``, by a
+byte search of all 28 files.
 
 Size
 ====
