@@ -359,3 +359,11 @@ Not done in this run
   hold budget is not in its constraints and the lane's flow SDC leaves
   ``test_mode`` free. Each needs a rebuild from the clock tree stage or
   earlier.
+
+CI
+--
+
+A clean clone at 92d8cf6, run with ``.ci/run`` and an empty HOME on the
+same machine after ``make signoff`` had ended, printed ``ci: 16 passed, 0
+failed`` in 754 s. The top's function checks (750 s) were its longest step,
+and the lane's placement took 458 s on 6 threads.

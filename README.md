@@ -52,6 +52,7 @@ commit of each run.
 
 Closed in the last runs:
 
+- CI time: a clean-clone trial with an empty HOME at commit 92d8cf6 printed "ci: 16 passed, 0 failed" in 754 s (12.6 minutes), under the 20-minute aim, on the machine of run 023. The top's function checks (750 s) are its longest path. The trial at 1b1c2e6 on the earlier, slower machine took 1,390 s.
 - Release 1.0 (run 023, commit 34840ea): `make signoff` from an empty build folder gave SIGNOFF PASS with the release bars at both levels and every own check passing, on layouts byte for byte those of runs 019 and 021; `make handoff` wrote both levels' views from it.
 - Both levels read SIGNOFF PASS (runs 019 and 021), and the top's levels check finds the lane's pass on the same GDS.
 - Lanes' clock arrival: the top's trunk runs among signal wires (up to 10.6 fF of coupling a net) where the tree times it as a lone wire, so the top's registers came about 20 ps later than the aim. The ECO now moves buffers of the lanes' branch to RVT (16 in run 021): every lane within 5.1 ps of the top's mean at SS, against 35.0 ps in run 020.
@@ -65,7 +66,6 @@ Open:
 
 - The top's tree still times its trunk as a lone wire; the ECO trims what that leaves. Mending the model needs a rebuild of the top from its tree.
 - The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and the lane's hold budget is not in its constraints. Both wait for a rebuild of the lane from its tree.
-- CI passed in 1,390 s (23.2 minutes) in a clean-clone trial with an empty HOME at commit 1b1c2e6, beside the lane's flow on 8 threads, against an aim of 20 minutes. The lane's synthesis and placement (1,183 s) are its longest path.
 
 Longer notes on every known weakness are in the integration notes (`doc/integration.rst`) and the run records.
 
