@@ -534,9 +534,9 @@ are open or are the limits of what was checked.
    * - Surviving mutants: top control 108 (a multiplier's clock-gate enable forced on) and lane control 104 (ring holding register loading on a foreign frame), each equivalent at every pin; the idle-lane clock-gate check sees the first
      - a0b5e4f
      - run 016
-   * - The clock-gate check covers the lane's 222 gates only, not the top's own gates
-     - a0b5e4f
-     - README
+   * - The idle clock-gate checks run with no ring traffic and with ``scan_en``, ``test_mode`` and the lane mask at their defaults, so idle STATUS reads and masked lanes are not tried
+     - none
+     - checks
    * - The benches ignore outputs until the resets have passed the synchronizers after power-up, so a fault in those first cycles is not seen
      - 012
      - run 012

@@ -58,7 +58,7 @@ check-lane-withdrawn:
 	  --expect fakeram_256x64=9 $(LANE_SYNTH_NETLIST) $(LANE_FINAL_NETLIST))
 
 check-lane-clock-gates:
-	$(call check_run,$(CHECKS)/d2c_lane/clock_gates.rpt,PYTHON=$(PYTHON) scripts/clock_gate_bench.sh \
+	$(call check_run,$(CHECKS)/d2c_lane/clock_gates.rpt,PYTHON=$(PYTHON) scripts/clock_gate_bench.sh lane \
 	  $(CHECKS)/d2c_lane/clock_gates)
 
 check-lane-scan-ends:
@@ -74,7 +74,7 @@ checks-lane:
 
 # TOP
 .PHONY: checks-top check-top-scan check-top-four-state check-top-flat-timing check-top-clock-skew \
-  check-top-utilization check-top-vt check-top-withdrawn check-top-scan-ends
+  check-top-utilization check-top-vt check-top-withdrawn check-top-clock-gates check-top-scan-ends
 check-top-scan:
 	$(call check_run,$(CHECKS)/d2c_top/scan_shift.rpt,$(PYTHON) scripts/scan_shift.py --level top \
 	  --netlist $(TOP_FINAL_NETLIST) --lane-netlist $(LANE_FINAL_NETLIST) --chains $(LANE_CHAINS) \
@@ -112,12 +112,16 @@ check-top-withdrawn:
 	$(call check_run,$(CHECKS)/d2c_top/withdrawn.rpt,$(PYTHON) scripts/check_withdrawn.py \
 	  --expect fakeram_256x64=0 $(TOP_SYNTH_NETLIST) $(TOP_FINAL_NETLIST))
 
+check-top-clock-gates:
+	$(call check_run,$(CHECKS)/d2c_top/clock_gates.rpt,PYTHON=$(PYTHON) scripts/clock_gate_bench.sh top \
+	  $(CHECKS)/d2c_top/clock_gates)
+
 check-top-scan-ends:
 	$(call check_run,$(CHECKS)/d2c_top/scan_ends.rpt,D2C_DESIGN=d2c_top D2C_DB=$(TOP_FINAL_DB) \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/scan_ends.tcl)
 
 TOP_CHECKS := check-top-scan check-top-four-state check-top-flat-timing check-top-clock-skew check-top-utilization \
-  check-top-vt check-top-withdrawn check-top-scan-ends
+  check-top-vt check-top-withdrawn check-top-clock-gates check-top-scan-ends
 checks-top:
 	@$(MAKE) --no-print-directory -j1 -k $(TOP_CHECKS); status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "checks: PASS: d2c_top"; else echo "checks: FAIL: d2c_top, see $(CHECKS)/d2c_top"; fi; \

@@ -292,6 +292,24 @@ edge or macro access outside the specification's rules (``Gate and macro
 enables``) fails it. It passes on the RTL and was seen failing with the
 multipliers' sum gates forced on and with the grid macro's enable tied high.
 
+``make check-top-clock-gates`` runs the same probes on the top's RTL
+(``tb/top_clock_gate_tb.sv``, with the probe and its log shared in
+``tb/d2c_gate_log.sv``). It probes 1,388 gates (222 in each lane and 56 of
+the top's own) through an idle window after reset and another after one
+four-row frame has passed through all six lanes and out of ``m_color``. Only
+the status copies, core and ring side, at the top and in each lane, and each
+lane's input register gate may run. The input register gate may not give more
+edges than that lane's ``s_depth_tready`` was high, and no macro may be
+accessed. It fails on a gate count of zero, at the log's limit, with no top
+gate or with lanes of unequal count. It passes on the RTL (30 s), and was seen
+failing with the top's ``u_regs.u_beats_gate`` enable tied high (3,000 edges
+in each window), with ``u_ring.u_status_gate`` left off the allowed list, with
+a FIFO entry gate and a lane's input register gate forced on, with the probe
+unbound, and with the bench missing. The windows carry no ring traffic and
+hold ``scan_en``, ``test_mode`` and the lane mask at their defaults.
+``checks-top`` runs it, but run 023's ``checks-top`` predates it. It was run
+on its own at the same commit's RTL.
+
 Lane views
 ==========
 
