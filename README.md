@@ -52,22 +52,17 @@ commit of each run.
 
 Closed in the last runs:
 
-- CI time: a clean-clone trial with an empty HOME at commit 92d8cf6 printed "ci: 16 passed, 0 failed" in 754 s (12.6 minutes), under the 20-minute aim, on the machine of run 023. The top's function checks (750 s) are its longest path. The trial at 1b1c2e6 on the earlier, slower machine took 1,390 s.
-- Release 1.0 (run 023, commit 34840ea): `make signoff` from an empty build folder gave SIGNOFF PASS with the release bars at both levels and every own check passing, on layouts byte for byte those of runs 019 and 021; `make handoff` wrote both levels' views from it.
-- Both levels read SIGNOFF PASS (runs 019 and 021), and the top's levels check finds the lane's pass on the same GDS.
-- Lanes' clock arrival: the top's trunk runs among signal wires (up to 10.6 fF of coupling a net) where the tree times it as a lone wire, so the top's registers came about 20 ps later than the aim. The ECO now moves buffers of the lanes' branch to RVT (16 in run 021): every lane within 5.1 ps of the top's mean at SS, against 35.0 ps in run 020.
-- The ECO's port register search takes only ports with a budget against `clk`, as sign-off does; it no longer moves the reset synchronizer's clock buffer. Run 021's ECO put in 9 hold buffers where run 020's put in 87; how much of that comes from this change and how much from the later lanes was not measured.
-- Lane port skew: the ECO moves the leaf clock buffer of an early port register to a slower Vt flavour, which keeps every wire (-51.7 to -41.7 ps, worst port register +44.4 ps).
-- Top: the `test_mode` net is buffered in placement again, clones of clock taps stand among their loads, and the ECO reroutes its hold and slew edits (26.4 minutes, 0 violations in run 020).
-- The scan regrouping no longer moves a buffer that also feeds logic, which had failed run 018's equivalence.
-- Flat timing passes with both levels' parasitics joined at every lane pin, and an own check fails a scan chain that ends on a synchronizer's first stage.
+- Release 1.0 (run 023, commit 34840ea): `make signoff` from an empty build folder gave SIGNOFF PASS with the release bars at both levels and every own check passing, on layouts byte for byte those of runs 019 and 021. `make handoff` then wrote both levels' 28 views.
+- CI: a clean-clone trial with an empty HOME at commit 92d8cf6 printed "ci: 16 passed, 0 failed" in 754 s, under the 20-minute aim, on the machine of run 023.
+- An own check now probes the top's 1,388 clock gates, the lanes' included, through two idle windows (`make check-top-clock-gates`). It was run after run 023 on the same RTL.
+- Chain 8's two long scan links at the top (1,045.8 and 870.1 um, 23 buffers and inverters) are noted in the specification.
 
 Open:
 
-- The top's tree still times its trunk as a lone wire; the ECO trims what that leaves. Mending the model needs a rebuild of the top from its tree.
-- The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and the lane's hold budget is not in its constraints. Both wait for a rebuild of the lane from its tree.
+- The top's tree still times its trunk as a lone wire, and the ECO trims what that leaves. Mending the model needs a rebuild of the top from its tree.
+- The lane's tree builds one gated branch about 50 ps early and picks chain tails by position. The lane's hold budget is not in its constraints, and its flow SDC leaves `test_mode` free. All wait for a rebuild of the lane.
 
-Longer notes on every known weakness are in the integration notes (`doc/integration.rst`) and the run records.
+Every known weakness is listed in the integration notes (`doc/integration.rst`), and the run records give the history.
 
 ## RTL freeze
 
