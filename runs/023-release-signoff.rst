@@ -367,3 +367,5 @@ A clean clone at 92d8cf6, run with ``.ci/run`` and an empty HOME on the
 same machine after ``make signoff`` had ended, printed ``ci: 16 passed, 0
 failed`` in 754 s. The top's function checks (750 s) were its longest step,
 and the lane's placement took 458 s on 6 threads.
+A second trial at e10882e, which adds the top's idle clock-gate check, gave
+the same result in 754 s.
