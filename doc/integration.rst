@@ -522,9 +522,9 @@ are open or are the limits of what was checked.
    * - The ECO's trim of the lanes' branch aims at SS only, so at FF lanes 2 and 3 sit 12.8 and 13.3 ps ahead of the top's mean. It reads slew again only in its last report, which does not stop the stage
      - 021
      - run 021
-   * - The lane's hold budget at its ports is derived in the specification but is not in its constraints. Put there, it fails the lane as built at FF by up to 37.8 ps on ``m_color_tdata``
-     - 016
-     - specification, Clock arrival and hold budgets
+   * - The lane's hold budget at its ports is derived in the specification but is not in its constraints. Put there, it fails the lane as built at FF by up to 37.8 ps on ``m_color_tdata``. A rebuild with it to global routing took about 1,340 more hold buffers, needed a wider SRAM clock leaf search, and left one hold miss (-5.8 ps behind ``m_color_tready``)
+     - 016, 024
+     - specification, Clock arrival and hold budgets; run 024
    * - The lane's flow SDC still leaves ``test_mode`` free, so the lane's repair also times the reset bypass, which no sign-off mode times
      - 016
      - run 016

@@ -334,6 +334,20 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - as runs 019 and 021
      - 7.1% lane, 7.4% top
      - 023-release-signoff
+   * - 024
+     - 0138c4c with uncommitted edits
+     - lane
+     - global routing, scratch build: the hold budget in the lane's constraints, ``test_mode`` held at 0 in its flow SDC
+     - -3.9
+     - -3.9
+     - -5.8 (1 endpoint)
+     - 0
+     - not run
+     - 25,690 die
+     - 62,518
+     - n/a
+     - not read
+     - 024-lane-hold-budget-study
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``. ``signoff.csv`` holds the main figures of the last whole
