@@ -293,8 +293,9 @@ enables``) fails it. It passes on the RTL and was seen failing with the
 multipliers' sum gates forced on and with the grid macro's enable tied high.
 
 ``make check-top-clock-gates`` runs the same probes on the top's RTL
-(``tb/top_clock_gate_tb.sv``, with the probe and its log shared in
-``tb/d2c_gate_log.sv``). It probes 1,388 gates (222 in each lane and 56 of
+(``tb/top_clock_gate_tb.sv``). The probe, its log, the clocks and the ring
+writes of the pinhole set-up are shared with the lane's bench in
+``tb/d2c_gate_log.sv``. It probes 1,388 gates (222 in each lane and 56 of
 the top's own) through an idle window after reset and another after one
 four-row frame has passed through all six lanes and out of ``m_color``. Only
 the status copies, core and ring side, at the top and in each lane, and each

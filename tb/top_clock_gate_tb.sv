@@ -4,22 +4,17 @@ module top_clock_gate_tb;
   localparam int LANES = 6;
 
   // CLOCKS AND RESETS
-  logic clk = 0;
-  logic ring_clk = 0;
+  logic clk;
+  logic ring_clk;
   logic rst_n = 0;
   logic ring_rst_n;
-  longint cycle = 0;
+  longint cycle;
 
-  initial
-    forever #0.5 clk = ~clk;
-
-  initial begin
-    #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
-  end
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
+  d2c_gate_clocks clocks (
+    .clk      (clk),
+    .ring_clk (ring_clk),
+    .cycle    (cycle)
+  );
 
   // DESIGN
   logic [95:0] s_depth_tdata;
@@ -252,20 +247,11 @@ module top_clock_gate_tb;
 
   // FRAME
   task automatic one_frame();
-    coefficients_t set = '{fx: 16 * 500, fy: 16 * 500, cx: 16 * 320, cy: 16 * 2, k1: 400, p1: 20, tx: 16,
-                           lag: 2, default: 0};
-    for (int lane = 0; lane < LANES; lane++) begin
-      int node = lane + 1;
-      for (int word = 0; word < 2 * 17; word++)
-        ring.add_entry(0, node, 1, word, {1'b0, pinhole_ray(500, 320, 2, word % 17, word / 17)});
-      ring.add_entry(0, node, 0, REG_FRAME_HEIGHT, 64'(ROWS));
-      ring.add_entry(0, node, 0, REG_WINDOW, window_value(set));
-      ring.add_entry(0, node, 0, REG_INTRINSICS, intrinsics_value(set));
-      ring.add_entry(0, node, 0, REG_DISTORTION, distortion_value(set));
-      ring.add_entry(0, node, 0, REG_TRANSLATION, translation_value(set));
-      ring.add_entry(0, node, 0, REG_COMMIT, 64'h0);
-      ring.add_entry(0, node, 0, REG_CONTROL, 64'h1);
-    end
+    d2c_gate_setup::ring_write_t writes [$];
+    d2c_gate_setup::pinhole_writes(ROWS, writes);
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (writes[index])
+        ring.add_entry(0, lane + 1, writes[index].grid, writes[index].address, writes[index].data);
     ring.first_node = 0;
     ring.last_node = LANES;
     ring.send_phase(0);
