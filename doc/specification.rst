@@ -579,7 +579,7 @@ run 021):
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - links
+   * - chain and link
      - links
      - buffers and inverters
      - routed wire (um)
@@ -609,8 +609,9 @@ The two long links carry 23 of chain 8's 54 buffers and inverters and
 1,915.9 um of its 2,467.6 um of wire. The 2,605 buffers and inverters on all
 4,838 scan links of the top include those that also drive logic, so they are
 not all a cost of scan. A ``scan_out[8]`` on the north edge, or chain 8's
-segment ahead of ``u_lane0``, would save most of the two links; neither is
-planned, because the pins and the chain order are fixed by this section.
+segment ahead of ``u_lane0``, would save most of the two links. Neither is
+planned, because the chain order is fixed above and the scan pins by the
+floorplan.
 
 Gate and macro enables
 ----------------------
