@@ -135,26 +135,34 @@ lane-early: lane-place
 # lane's sign-off and checks run beside the top's flow, on the cores the top's 12 threads leave; the top's sign-off
 # starts once both are done. A level that fails does not stop the next one, and the target fails at the end. Both
 # levels run with the release bars (--release: nothing may be open), so the release verdict needs no second run.
+# A release run compares its figures with runs/signoff.csv and can't write it. After a change that moves them,
+# SIGNOFF_RECORD=1 first writes each level's figures there in a sign-off run of its own (--record, in LEVEL-record),
+# and the release run then compares with them.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LANE_JOBS ?= 3
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_STATUS := d2c_lane checks-lane top-final d2c_top checks-top
+SIGNOFF_RECORD ?= 0
+SIGNOFF_STATUS := $(if $(filter 1,$(SIGNOFF_RECORD)),d2c_lane-record) d2c_lane checks-lane top-final \
+  $(if $(filter 1,$(SIGNOFF_RECORD)),d2c_top-record) d2c_top checks-top
+# $(1) level, $(2) further flags: the record run, when asked for, and then the release run, each with its status.
+signoff_level = $(if $(filter 1,$(SIGNOFF_RECORD)),signoff run signoff/$(1).toml --record $(2) --out $(SIGNOFF_OUT)/$(1)-record; \
+  echo $$? >$(SIGNOFF_OUT)/$(1)-record.status;) \
+  signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) $(2) --out $(SIGNOFF_OUT)/$(1); echo $$? >$(SIGNOFF_OUT)/$(1).status
 
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-final
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(foreach s,$(SIGNOFF_STATUS),$(SIGNOFF_OUT)/$(s).status)
-	( signoff run signoff/d2c_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_LANE_JOBS) --out $(SIGNOFF_OUT)/d2c_lane; \
-	    echo $$? >$(SIGNOFF_OUT)/d2c_lane.status; \
+	( $(call signoff_level,d2c_lane,-j $(SIGNOFF_LANE_JOBS)); \
 	  $(MAKE) checks-lane; echo $$? >$(SIGNOFF_OUT)/checks-lane.status ) & \
 	$(MAKE) top-final LANE_VIEW_STAGE=final; echo $$? >$(SIGNOFF_OUT)/top-final.status; wait
 	if [ "$$(cat $(SIGNOFF_OUT)/top-final.status)" = 0 ]; then \
-	  signoff run signoff/d2c_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/d2c_top; echo $$? >$(SIGNOFF_OUT)/d2c_top.status; \
+	  $(call signoff_level,d2c_top,); \
 	  $(MAKE) checks-top LANE_VIEW_STAGE=final; echo $$? >$(SIGNOFF_OUT)/checks-top.status; fi
 	@for s in $(SIGNOFF_STATUS); do printf '%s %s\n' $$s "$$(cat $(SIGNOFF_OUT)/$$s.status 2>/dev/null || echo missing)"; done | \
 	  awk '{ print "signoff: " $$1 ": " ($$2 == "0" ? "pass" : "FAIL (" $$2 ")") } $$2 != "0" { failed = 1 } \
-	    END { if (NR != 5 || failed) { print "signoff: a level or a check failed"; exit 1 } }'
+	    END { if (NR != $(words $(SIGNOFF_STATUS)) || failed) { print "signoff: a level or a check failed"; exit 1 } }'
 
 -include flow/checks.mk
 
