@@ -65,10 +65,9 @@ estimate_parasitics -placement
 # Each SRAM takes the leaf whose arrival is nearest to the median arrival at the registers that drive its inputs
 # (write data, address, enables). It then shifts in step with them, which keeps hold at its inputs short and leaves
 # its read data most of the cycle. Only leaves that hang from the SRAM's own clock net without a clock gate between
-# are taken, so the SRAM is never gated, and only those with a register within 30 um of the clock pin, or 60 um where
-# none is free. A net higher in the tree would arrive earlier, but the extra load slows the whole branch below it. A
-# leaf takes one SRAM at most: two SRAM clock pins on one leaf slowed its edge to 135 ps against the 60 ps clock slew
-# limit.
+# are taken, so the SRAM is never gated, and only those with a register within 30 um of the clock pin. A net higher
+# in the tree would arrive earlier, but the extra load slows the whole branch below it. A leaf takes one SRAM at
+# most: two SRAM clock pins on one leaf slowed its edge to 135 ps against the 60 ps clock slew limit.
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -98,25 +97,19 @@ foreach entry $sram_clock_nets {
   }
   set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
 
-  # Where every leaf within 30 um already clocks another SRAM, the search widens to 60 um once: with the lane's hold
-  # budget in its constraints, the placement left one SRAM so (run 024).
   set pin [[$inst findITerm clk] getBBox]
   set nearest {}
-  foreach limit [list $reach [expr {2 * $reach}]] {
-    foreach sink [dict get $leaves $root] {
-      set box [$sink getBBox]
-      set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
-      set leaf [[$sink getNet] getName]
-      if {[dict exists $taken $leaf]} continue
-      if {$distance <= $limit && (![dict exists $nearest $leaf] || $distance < [lindex [dict get $nearest $leaf] 0])} {
-        dict set nearest $leaf [list $distance $sink]
-      }
+  foreach sink [dict get $leaves $root] {
+    set box [$sink getBBox]
+    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+    set leaf [[$sink getNet] getName]
+    if {[dict exists $taken $leaf]} continue
+    if {$distance <= $reach && (![dict exists $nearest $leaf] || $distance < [lindex [dict get $nearest $leaf] 0])} {
+      dict set nearest $leaf [list $distance $sink]
     }
-    if {[dict size $nearest]} break
-    utl::warn FLW 1034 "no free leaf within [expr {$limit / [$block getDbUnitsPerMicron]}] um of the clock pin of [$inst getName]"
   }
   if {![dict size $nearest]} {
-    utl::error FLW 936 "no ungated register without an SRAM on its leaf within 60 um of the clock pin of [$inst getName]"
+    utl::error FLW 936 "no ungated register without an SRAM on its leaf within 30 um of the clock pin of [$inst getName]"
   }
   set best ""
   dict for {leaf found} $nearest {
