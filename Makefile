@@ -137,7 +137,7 @@ lane-early: lane-place
 # levels run with the release bars (--release: nothing may be open), so the release verdict needs no second run.
 # A release run compares its figures with runs/signoff.csv and can't write it. After a change that moves them,
 # SIGNOFF_RECORD=1 first writes each level's figures there in a sign-off run of its own (--record, in LEVEL-record),
-# and the release run then compares with them.
+# and the release run then compares with them. The recipe's lines call $(MAKE), so even 'make -n signoff' runs them.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LANE_JOBS ?= 3
 SIGNOFF_FLAGS ?= --release

@@ -1344,7 +1344,10 @@ Clocks, power and layers
 - The lane's tree starts at its west-edge ``clk`` pin. SRAM clock pins hang on
   the register tree after the tree is built, not on a separate macro tree. The
   top's tree balances the six lane pins against the top's own flops, using the
-  latency in the lane's Liberty view. After routing, the ECO moves buffers of a
+  latency in the lane's Liberty view. It times the lanes' branch, which runs
+  alone, at 0.072 fF/um, and its own trunk down to each tap, which runs among
+  signal wires, at 0.10 fF/um, both fitted to extractions of earlier runs
+  (runs 015 and 025). After routing, the ECO moves buffers of a
   lane's clock branch to another Vt flavour until the lane's mean register
   arrival at SS is within 10 ps of the top's mean, which keeps every wire.
 - Lane: signals on M1 to M6. The grid is M1 and M2 rails with M5 and M6 straps,
@@ -1691,3 +1694,15 @@ sit. The largest term is the late clock at the top's packing and FIFO
 registers (``g_output[k].u_pack`` and ``u_fifo``), up to 90 ps after the top's
 mean at SS with the derate. An earlier clock there would lower the output
 budget by the same amount.
+
+Run 025 built the lane with the four lines in its constraints and signed it
+off. The lane failed: setup -1.0 ps at SS from ``m_color_tready`` into the
+output skid, whose hold buffers for the -50 ps budget lie on the skid's ready
+path, and IR drop 0.71% (VDD) and 0.68% (VSS) against 0.5%, at five clock
+buffers that legalization stacked on the row ends beside the SRAM strip. The
+lane's constraints therefore keep ``-min 0`` at these ports, and the boundary
+holds by the top's repair, which its sign-off reads. Meeting the budget
+needs the lane's tree to keep its buffers off those row ends and the
+``m_color_tready`` budget met off the ready path, or derived again from the
+lanes' arrival that the top's tree now gives (within 8.4 ps of the top's
+mean in run 025's trial, against the 30 ps assumed here).
