@@ -272,23 +272,14 @@ if {$lane_insertion eq "" || ![string is double -strict $lane_insertion]} {
 # lane's insertion delay ahead of it. Run 013 aimed the lanes at the best predicted slack over their pins instead,
 # which left the lanes' registers 63 to 89 ps after the top's at the slow corner and missed hold into the lanes.
 # CLOCK WIRE MODELS
-# The lanes' branch runs alone along the west edge, on M5 and M4. Sign-off's extraction of run 015 gives it 0.072 fF/um
-# at 20.2 ohm/um, where the estimate puts M5 among neighbours at 0.172 fF/um, and the global route's estimate does the
-# same. The branch to u_lane0 and u_lane5 was then timed 84 ps late. The top's trunk, spines and tap feeds run among
-# signal wires and carry their coupling: with the lone-wire model as well, the taps came out 11 to 40 ps later than
-# aimed at the slow corner (run 023: the extraction of the routed database before its ECO against this stage's
-# estimate), and the lanes' registers up to 35 ps ahead of the top's, which the ECO had to trim. In the same
-# comparison the lone-wire model put the lanes' clk pins within 5 ps, and 0.10 fF/um put the taps' outputs from 7 ps
-# early to 16 ps late, 0.5 ps late on average over the eight taps. The aim therefore times the lanes' branch as a lone
-# wire, the trunk down to each tap's output at 0.10 fF/um, and the builder's tree below each tap, which is routed among
+# The trunk and the lanes' branch run alone through the strips and the middle channel, on M5 and M4. Sign-off's
+# extraction of run 015 gives these wires 0.072 fF/um at 20.2 ohm/um, where the estimate puts M5 among neighbours at
+# 0.172 fF/um, and the global route's estimate does the same. The branch to u_lane0 and u_lane5 was then timed 84 ps
+# late, the trunk to the east tap 27 ps late, and the lanes' registers came out up to 58 ps ahead of the top's. The
+# aim times every wire above the taps as a lone wire, and the builder's tree below each tap, which is routed among
 # the cells, with the usual estimate.
 proc lone_clock_wires {} {
   set_wire_rc -clock -resistance 0.0202 -capacitance 0.072
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-proc trunk_clock_wires {} {
-  set_wire_rc -clock -resistance 0.0202 -capacitance 0.10
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
@@ -313,12 +304,11 @@ foreach inst [$block getInsts] {
 proc tap_median {inst tree} {
   return [expr {[clock_arrival [$inst getName]/Y] + $tree}]
 }
-trunk_clock_wires
+lone_clock_wires
 set tap_before {}
 dict for {inst entry} $clock_taps {
   dict set tap_before $inst [tap_median $inst [lindex $entry 1]]
 }
-lone_clock_wires
 set measured {}
 foreach inst $lanes {
   dict set measured $inst [clock_arrival [$inst getName]/clk]
@@ -345,14 +335,13 @@ foreach inst $lanes {
     dict set first $inst 1
   }
 }
-trunk_clock_wires
+lone_clock_wires
 dict for {inst before} $tap_before {
   if {![dict exists $first $inst]} continue
   set step [expr {[tap_median $inst [lindex [dict get $clock_taps $inst] 1]] - $before}]
   set count [expr {$step > 0 ? max(1, round(($tap_target - $before) / $step)) : 1}]
   lengthen [$inst getName] $inst [expr {$count - 1}]
 }
-lone_clock_wires
 set chains {}
 foreach inst $lanes {
   set before [dict get $measured $inst]
@@ -370,7 +359,6 @@ set aimed {}
 foreach inst $lanes {
   dict set aimed $inst [clock_arrival [$inst getName]/clk]
 }
-trunk_clock_wires
 dict for {inst entry} $clock_taps {
   utl::info FLW 824 [format "%s: %d registers, median %.0f ps (%.0f before), %d delay buffers" [$inst getName] \
     [llength [lindex $entry 0]] [tap_median $inst [lindex $entry 1]] [dict get $tap_before $inst] \
