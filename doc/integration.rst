@@ -516,17 +516,17 @@ are open or are the limits of what was checked.
    * - The lane's tree leaves the gated branch ``u_ray.step_clk`` about 50 ps ahead of the mean and picks chain tails by position. The ECO moves the early tail's leaf buffer to RVT, which meets port skew with 5.6 ps to spare on the late side (``u_project.y_delay_1[22]``, +44.4 ps)
      - 019
      - run 019
-   * - The top's tree aims the lanes' pins with its trunk timed as a lone wire, but the trunk runs among signal wires (up to 10.6 fF of coupling a net), so the top's registers land about 20 ps later than the aim. The ECO trims the lanes' branch by Vt instead (16 buffers to RVT in run 021, lanes within 5.1 ps at SS and 13.3 ps at FF); the tree's own model of the trunk is not mended, which needs a rebuild from the tree
-     - 020, 021
-     - run 021
+   * - The top's tree aims the lanes' pins with its trunk timed as a lone wire, but the trunk runs among signal wires (up to 10.6 fF of coupling a net), so the top's registers land about 20 ps later than the aim. The ECO trims the lanes' branch by Vt instead (16 buffers to RVT in run 021, lanes within 5.1 ps at SS and 13.3 ps at FF); the tree's own model of the trunk is not mended. A model with the trunk's coupling (0.10 fF/um) put the lanes on time in run 026, and flat timing then failed hold at FF by 0.3 ps on the ``m_color_tready`` path from ``g_output[3].u_pack`` into ``u_lane3``, so it was taken back out
+     - 020, 021, 025, 026
+     - runs 021, 025 and 026
    * - The ECO's trim of the lanes' branch aims at SS only, so at FF lanes 2 and 3 sit 12.8 and 13.3 ps ahead of the top's mean. It reads slew again only in its last report, which does not stop the stage
      - 021
      - run 021
-   * - The lane's hold budget at its ports is derived in the specification but is not in its constraints. Put there, it fails the lane as built at FF by up to 37.8 ps on ``m_color_tdata``. A rebuild with it to global routing took about 1,340 more hold buffers, needed a wider SRAM clock leaf search, and left one hold miss (-5.8 ps behind ``m_color_tready``)
-     - 016, 024
-     - specification, Clock arrival and hold budgets; run 024
-   * - The lane's flow SDC still leaves ``test_mode`` free, so the lane's repair also times the reset bypass, which no sign-off mode times
-     - 016
+   * - The lane's hold budget at its ports is derived in the specification but is not in its constraints. Put there, it fails the lane as built at FF by up to 37.8 ps on ``m_color_tdata``. A lane built with it (run 025) failed sign-off: setup -1.0 ps on the ``m_color_tready`` path into the output skid, which the budget filled with hold buffers, and IR drop 0.71% against 0.5% at five clock buffers stacked on row ends beside the SRAM strip
+     - 016, 024, 025
+     - specification, Lane port hold budget; run 025
+   * - The lane's flow SDC still leaves ``test_mode`` free, so the lane's repair also times the reset bypass, which no sign-off mode times. Run 025 held it at 0 together with the hold budget, and that lane was taken back out
+     - 016, 025
      - run 016
    * - An ECO reroute on a routed block sweeps the whole die. On the top it took 25.6 minutes and about 18 GB for 29 nets, with the clock nets' non-default rules lifted from untouched nets while it routes. The lane's ECO has not rerouted since run 016, where the sweep did not end in 35 minutes
      - 016, 018

@@ -1344,10 +1344,7 @@ Clocks, power and layers
 - The lane's tree starts at its west-edge ``clk`` pin. SRAM clock pins hang on
   the register tree after the tree is built, not on a separate macro tree. The
   top's tree balances the six lane pins against the top's own flops, using the
-  latency in the lane's Liberty view. It times the lanes' branch, which runs
-  alone, at 0.072 fF/um, and its own trunk down to each tap, which runs among
-  signal wires, at 0.10 fF/um, both fitted to extractions of earlier runs
-  (runs 015 and 025). After routing, the ECO moves buffers of a
+  latency in the lane's Liberty view. After routing, the ECO moves buffers of a
   lane's clock branch to another Vt flavour until the lane's mean register
   arrival at SS is within 10 ps of the top's mean, which keeps every wire.
 - Lane: signals on M1 to M6. The grid is M1 and M2 rails with M5 and M6 straps,
@@ -1702,7 +1699,15 @@ path, and IR drop 0.71% (VDD) and 0.68% (VSS) against 0.5%, at five clock
 buffers that legalization stacked on the row ends beside the SRAM strip. The
 lane's constraints therefore keep ``-min 0`` at these ports, and the boundary
 holds by the top's repair, which its sign-off reads. Meeting the budget
-needs the lane's tree to keep its buffers off those row ends and the
-``m_color_tready`` budget met off the ready path, or derived again from the
-lanes' arrival that the top's tree now gives (within 8.4 ps of the top's
-mean in run 025's trial, against the 30 ps assumed here).
+needs the lane's tree to keep its buffers off those row ends, and the
+``m_color_tready`` budget met off the ready path.
+
+The same path binds when the lanes arrive on time. Run 026 rebuilt the top
+with a tree that put every lane within 8.4 ps of the top's mean before any
+trim. The top then read SIGNOFF PASS, but flat timing failed hold at FF by
+0.3 ps from ``g_output[3].u_pack.s_tready``, clocked 108 ps before the top's
+mean, into ``u_lane3``'s output skid, clocked 12 ps after it. In the
+signed-off top (run 023) the ECO's trim leaves ``u_lane3`` about 14 ps early
+at FF, and flat timing reads the same path at +10.9 ps. A ``m_color_tready``
+launched nearer the top's mean, or skid registers nearer the lane's, would
+free both sides.

@@ -18,8 +18,9 @@ Two changes of the flow were tried, each at its cause:
 The lane was built with the budget from an empty build folder and signed off,
 and failed. The top's change was tried on run 023's placement with the lane
 of run 019. Commit 6e601be takes the lane's change back out, so the lane
-returns to the inputs of run 019; the top's change stays, and run 026 builds
-and signs off the top with it.
+returns to the inputs of run 019. Run 026 then built and signed off the top
+with the trunk model; it failed the project's flat timing check, and commit
+ae3afee takes that change back out too (record 026).
 
 The lane with its hold budget
 -----------------------------
@@ -187,9 +188,10 @@ The trial
 
 The top ran from its tree stage to the ECO in a scratch copy of run 023's
 build folder, at commit 33762f0 with the trunk model, on 6 threads beside the
-lane, with run 019's lane views. It is a trial only: the thread count differs
-from the flow's 12, so its layout is not the one that ``make signoff``
-builds.
+lane, with run 019's lane views. The thread count differs from the flow's
+12, but run 026, which built the top with the flow's own settings, gave the
+same final database and GDS, byte for byte (MD5 ``0c664288`` and
+``ab574fe7``).
 
 ::
 

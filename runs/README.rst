@@ -348,6 +348,34 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - n/a
      - not read
      - 024-lane-hold-budget-study
+   * - 025
+     - a3d30c0; trial at 33762f0 with b8d9883's edit
+     - lane; top trial
+     - lane: ``make lane-final`` from an empty build folder with the hold budget, then a whole sign-off run: SIGNOFF FAIL (IR drop 0.71%, setup -1.0 ps); top: the trunk model from the tree stage to sign-off's timing, power and IR on run 023's placement
+     - -1.0 lane (sign-off); +20.1 top trial (partial sign-off)
+     - -1.0 lane
+     - +9.5 lane, +2.9 top trial (sign-off)
+     - 0
+     - 0
+     - 25,690 lane die
+     - 62,522 lane
+     - 58.8% lane
+     - not read
+     - 025-lane-hold-budget-build
+   * - 026
+     - 6e601be
+     - lane and top
+     - ``make signoff`` on a copy of run 023's build folder, the top rebuilt from its tree with the trunk model: SIGNOFF PASS on the lane (29) and the top (30) with the release bars; flat timing failed (hold -0.3 ps at FF); reverted
+     - +3.6 lane, +20.1 top (sign-off)
+     - 0.0
+     - +7.8 lane, +2.9 top (sign-off); -0.3 flat
+     - 0
+     - 0
+     - as runs 019 and 021
+     - as run 019; top 34,154
+     - 83.5% top with the lanes
+     - 7.1% lane, 7.5% top
+     - 026-top-trunk-model-signoff
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``. ``signoff.csv`` holds the main figures of the last whole

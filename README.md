@@ -57,10 +57,16 @@ Closed in the last runs:
 - An own check now probes the top's 1,388 clock gates, the lanes' included, through two idle windows (`make check-top-clock-gates`). It was run after run 023 on the same RTL.
 - Chain 8's two long scan links at the top (1,045.8 and 870.1 um, 23 buffers and inverters) are noted in the specification.
 
+Tried after release 1.0 and taken back out, so the flow still builds the release's layouts:
+
+- The lane's hold budget in its constraints, with `test_mode` held at 0 in its flow SDC (run 025, commit a3d30c0): the lane failed sign-off on IR drop (0.71% against 0.5%, five clock buffers stacked on row ends beside the SRAM strip) and setup (-1.0 ps on the `m_color_tready` path that the budget filled with hold buffers). Reverted in 6e601be.
+- A model of the top's trunk with its coupling (0.10 fF/um, fitted to run 023's extraction; run 026, commit 6e601be on run 023's build folder): the lanes landed within 8.4 ps of the top's mean with no trim, and both levels read SIGNOFF PASS with the release bars, but the project's flat timing check failed hold at FF by 0.3 ps on `g_output[3].u_pack.s_tready` into `u_lane3`'s output skid. Reverted in ae3afee.
+
 Open:
 
-- The top's tree still times its trunk as a lone wire, and the ECO trims what that leaves. Mending the model needs a rebuild of the top from its tree.
-- The lane's tree builds one gated branch about 50 ps early and picks chain tails by position. The lane's hold budget is not in its constraints, and its flow SDC leaves `test_mode` free. All wait for a rebuild of the lane.
+- The `m_color_tready` path between the top's packing and the lanes' output skids binds both changes above: the top launches it 108 ps before its mean and the lane captures it late. It needs hold margin before the lanes can be put on time or the budget into the lane's constraints.
+- The top's tree times its trunk as a lone wire, and the ECO trims what that leaves (the cause and its fit are in record 025).
+- The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and its flow SDC leaves `test_mode` free.
 
 Every known weakness is listed in the integration notes (`doc/integration.rst`), and the run records give the history.
 
@@ -97,7 +103,7 @@ signed off.
 | `make ci` | the test command: model tests, case and memory-list checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement with its checks, and `signoff run --early` on both levels |
 | `make lane-STAGE`, `make top-STAGE` | one level's flow up to a stage (`synth`, `floorplan`, `place`, `detail`, `cts`, `grt`, `route`, `eco`, `final`) |
 | `make top-lane-views LANE_VIEW_STAGE=final` | the lane's LEF and its Liberty at each corner, one session a corner, from its final database |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run --release` and the project's own checks at the lane beside the top's flow, and at the top after it |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run --release` and the project's own checks at the lane beside the top's flow, and at the top after it; with `SIGNOFF_RECORD=1`, after a change that moves the figures, each level's record (`runs/signoff.csv`) is first written by a `--record` run of its own |
 | `make checks-lane`, `make checks-top` | the project's own checks on each level's final results |
 | `make lane-chain-links`, `make top-chain-links` | a report of every scan link's buffers, wire length and distance on a level's final database |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty a corner, netlist, sign-off SPEF a corner, mode SDCs and `MANIFEST.csv` for each level, under `build/handoff` |
