@@ -125,8 +125,18 @@ same path read +10.9 ps, with ``u_lane3`` about 14 ps early at FF after the
 ECO's trim. With the trunk model the lanes came out on time, and the
 lane-to-top and top-to-lane hold margins moved with them: the views' sign-off
 read the top's worst hold at +2.9 ps on a lane output, while flat timing read
--0.3 ps on this lane input. That the views read this input with margin, and
-by how much, was not measured.
+-0.3 ps on this lane input.
+
+The same path through the views, read afterwards in OpenROAD with sign-off's
+FF corner, func SDC and parasitics of this run (``report_checks -path_delay
+min -to u_lane3/m_color_tready``), has +10.0 ps: the data reaches the pin at
+293.5 ps, the lane's ``clk`` pin at 130.5 ps, and the lane's fast view gives
+the pin a hold time of 145.0 ps. Flat timing implies 155.3 ps for that pin:
+the skid register's clock 223.3 ps after the lane's ``clk`` pin, its hold of
+4.9 ps, less the 72.9 ps from the pin to its D input. The view is therefore
+10.3 ps optimistic on this input at FF. Where the difference arises (the
+views are written from the lane's own flow parasitics and constraints, with
+no driving cell and no slew at the clock pin) was not traced.
 
 Outcome
 -------
