@@ -134,9 +134,9 @@ min -to u_lane3/m_color_tready``), has +10.0 ps: the data reaches the pin at
 the pin a hold time of 145.0 ps. Flat timing implies 155.3 ps for that pin:
 the skid register's clock 223.3 ps after the lane's ``clk`` pin, its hold of
 4.9 ps, less the 72.9 ps from the pin to its D input. The view is therefore
-10.3 ps optimistic on this input at FF. Where the difference arises (the
-views are written from the lane's own flow parasitics and constraints, with
-no driving cell and no slew at the clock pin) was not traced.
+10.3 ps optimistic on this input at FF. Where the difference arises was not
+traced; the views are written from the lane's own flow parasitics
+(``6_final.spef``) and its func SDC without the driving cells.
 
 Outcome
 -------
