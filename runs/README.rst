@@ -378,8 +378,9 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - 026-top-trunk-model-signoff
 
 The project's own checks, each seen failing once on a bad input, are in
-``checks.rst``. ``signoff.csv`` holds the main figures of the last whole
-sign-off run, written by ``signoff run --record`` (run 019 for the lane, run 021 for the top).
+``checks.rst``. ``signoff.csv`` holds the main figures of the released
+layouts, written by ``signoff run --record`` (run 019 for the lane, run 021 for the top).
+Runs 025 and 026 are not recorded there, since their changes were taken back out.
 
 Run 023, ``make signoff`` from an empty build folder at commit 34840ea,
 gave the release verdicts: with the release bars, SIGNOFF PASS with 29 checks
