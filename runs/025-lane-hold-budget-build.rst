@@ -126,7 +126,7 @@ What the budget needs
   budget again. The specification takes the lane 30 ps late against the top;
   with the trunk model below, the trial's lanes lie within 8.4 ps.
 
-Neither was tried in this session.
+Neither has been tried.
 
 The top's trunk model
 ---------------------
