@@ -525,7 +525,7 @@ are open or are the limits of what was checked.
    * - The lane's hold budget at its ports is derived in the specification but is not in its constraints. Put there, it fails the lane as built at FF by up to 37.8 ps on ``m_color_tdata``. A lane built with it (run 025) failed sign-off: setup -1.0 ps on the ``m_color_tready`` path into the output skid, which the budget filled with hold buffers, and IR drop 0.71% against 0.5% at five clock buffers stacked on row ends beside the SRAM strip
      - 016, 024, 025
      - specification, Lane port hold budget; run 025
-   * - The lane's fast Liberty view reads the hold at ``m_color_tready`` 10.3 ps better than flat timing: on run 026's top the views gave +10.0 ps and flat timing -0.3 ps on the path from ``g_output[3].u_pack.s_tready`` into ``u_lane3``. Flat timing, which the own checks run, is the figure to trust at the lane boundary; the cause is not traced
+   * - The lanes' Liberty views carry no on-chip variation: ``write_timing_model`` writes the lane's arcs without the SDC's 5% derates, and the top derates only its own cells and wires. At ``m_color_tready`` the fast view's hold time is 145.0 ps where the lane's own timing needs 159.1 ps, and on run 026's top the views read a path +10.0 ps that flat timing read -0.3 ps. Flat timing, which the own checks run, is the figure to trust at the lane boundary (release 1.0: +6.7 ps at FF)
      - 026
      - run 026
    * - The lane's flow SDC still leaves ``test_mode`` free, so the lane's repair also times the reset bypass, which no sign-off mode times. Run 025 held it at 0 together with the hold budget, and that lane was taken back out

@@ -134,9 +134,20 @@ min -to u_lane3/m_color_tready``), has +10.0 ps: the data reaches the pin at
 the pin a hold time of 145.0 ps. Flat timing implies 155.3 ps for that pin:
 the skid register's clock 223.3 ps after the lane's ``clk`` pin, its hold of
 4.9 ps, less the 72.9 ps from the pin to its D input. The view is therefore
-10.3 ps optimistic on this input at FF. Where the difference arises was not
-traced; the views are written from the lane's own flow parasitics
-(``6_final.spef``) and its func SDC without the driving cells.
+10.3 ps optimistic on this input at FF.
+
+The lane alone, timed as the views are written (run 019's database with its
+``6_final.spef``, the FF corner, the func SDC without driving cells, ideal
+edges at the ports), explains it. Its own hold check from ``m_color_tready``
+to ``u_color_skid.m_valid`` needs the data to stay 159.1 ps after the ``clk``
+pin (capture clock 221.8 ps, hold 4.9 ps, data 67.6 ps), but the view writes
+145.0 ps. With the SDC's derates set to 1 the same check needs exactly
+145.0 ps (clock 211.3 ps, data 71.2 ps). ``write_timing_model`` thus writes
+the lane's arcs without the 5% early and late derates, and the top derates
+only its own cells and wires, so the lanes' inner clock and data paths carry
+no on-chip variation at the top. Flat timing keeps them, which is most of the
+10.3 ps; the rest comes from the real slews at the lane's pins (36.9 ps on
+``m_color_tready`` and 12.3 ps on ``clk`` give 156.5 ps).
 
 Outcome
 -------
