@@ -145,9 +145,10 @@ pin (capture clock 221.8 ps, hold 4.9 ps, data 67.6 ps), but the view writes
 145.0 ps (clock 211.3 ps, data 71.2 ps). ``write_timing_model`` thus writes
 the lane's arcs without the 5% early and late derates, and the top derates
 only its own cells and wires, so the lanes' inner clock and data paths carry
-no on-chip variation at the top. Flat timing keeps them, which is most of the
-10.3 ps; the rest comes from the real slews at the lane's pins (36.9 ps on
-``m_color_tready`` and 12.3 ps on ``clk`` give 156.5 ps).
+no on-chip variation at the top. Flat timing keeps them: with the derates and
+the flat run's slews at the lane's pins (36.9 ps on ``m_color_tready``,
+12.3 ps on ``clk``), the lane alone needs 156.5 ps, within 1.2 ps of what
+flat timing implies.
 
 Outcome
 -------
