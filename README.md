@@ -65,6 +65,7 @@ Tried after release 1.0 and taken back out, so the flow still builds the release
 Open:
 
 - The `m_color_tready` path between the top's packing and the lanes' output skids binds both changes above: the top launches it 108 ps before its mean and the lane captures it late. It needs hold margin before the lanes can be put on time or the budget into the lane's constraints.
+- The lanes' Liberty views carry no on-chip variation: `write_timing_model` drops the SDC's 5% derates, so the top's sign-off through the views reads the lane boundary up to about 14 ps better than the lane's own timing (record 026). The project's flat timing check keeps the derates and passes on the release (+6.7 ps hold at FF).
 - The top's tree times its trunk as a lone wire, and the ECO trims what that leaves (the cause and its fit are in record 025).
 - The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and its flow SDC leaves `test_mode` free.
 
