@@ -160,4 +160,9 @@ was started and stopped before it wrote anything. The fix that the tree
 script needs is now known: the trunk model puts the lanes on time, and the
 ``m_color_tready`` path between the top's ``u_pack`` and the lanes' output
 skids must gain hold margin before the lanes can be put there, by an earlier
-capture or a later launch (specification, Lane port hold budget).
+capture or a later launch (specification, Lane port hold budget). The launch
+register hangs, ungated, on ``clkbuf_3_1_0_clock_tap_east_net_regs``, one of
+the east tap's early leaves. The tree's port-register step delays the top's
+early port registers on their own clock pins; the registers that launch into
+the lanes' pins or capture from them are not counted as port registers, and
+counting them would be the next change to try.
