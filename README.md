@@ -53,7 +53,7 @@ commit of each run.
 Closed in the last runs:
 
 - Release 1.0 (run 023, commit 34840ea): `make signoff` from an empty build folder gave SIGNOFF PASS with the release bars at both levels and every own check passing, on layouts byte for byte those of runs 019 and 021. `make handoff` then wrote both levels' 28 views.
-- CI: clean-clone trials with an empty HOME at commits 92d8cf6, e10882e and f317e4d each printed "ci: 16 passed, 0 failed" in 720 to 754 s, under the 20-minute aim, on the machine of run 023. The trial at ae3afee, whose flow is release 1.0's, printed the same in 783 s.
+- CI: clean-clone trials with an empty HOME at commits 92d8cf6, e10882e and f317e4d each printed "ci: 16 passed, 0 failed" in 720 to 754 s, under the 20-minute aim, on the machine of run 023. The trials at ae3afee, whose flow is release 1.0's, and at 04b4469 printed the same in 783 and 731 s.
 - An own check now probes the top's 1,388 clock gates, the lanes' included, through two idle windows (`make check-top-clock-gates`). It was run after run 023 on the same RTL.
 - Chain 8's two long scan links at the top (1,045.8 and 870.1 um, 23 buffers and inverters) are noted in the specification.
 
