@@ -199,14 +199,18 @@ module d2c_ring_node #(
     end
 
     // STATUS COPY
-    // The copy holds during a read frame to this node, so the four answer words come from one copy.
+    // The copy holds during a read frame to this node, so the four answer words come from one copy. While the node
+    // sees the core in reset, the copy holds the core's reset values (all zero) and takes no word from the core, whose
+    // half of the handshake is in reset too; the first copy after the reset comes from the core's next answer.
     logic        reading;
+    logic        status_clear;
     logic        status_load;
     logic        status_gated_clk;
     logic [31:0] status_copy;
 
     assign reading = frame_read & (position != 3'd0) & (position != 3'd5);
-    assign status_load = status_request & status_acknowledge_synced & ~reading;
+    assign status_clear = core_in_reset & ~reading;
+    assign status_load = status_request & status_acknowledge_synced & ~reading & ~core_in_reset;
 
     always_ff @(posedge ring_clk) begin
         if (ring_reset)
@@ -219,13 +223,13 @@ module d2c_ring_node #(
 
     d2c_clock_gate u_status_gate (
         .clk         (ring_clk),
-        .enable      (status_load | ring_reset),
+        .enable      (status_load | status_clear | ring_reset),
         .test_enable (scan_en),
         .gated_clk   (status_gated_clk)
     );
 
     always_ff @(posedge status_gated_clk) begin
-        if (ring_reset)
+        if (ring_reset || status_clear)
             status_copy <= '0;
         else
             status_copy <= status_data;
