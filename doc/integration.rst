@@ -243,7 +243,7 @@ resets directly.
    * - reset alone
      - effect
    * - ``rst_n``
-     - Every lane's data path stops and its core registers return to their defaults, so every lane comes out disabled, with the default frame height and window and its coefficients at 0. The top's skids, packers, FIFOs and merge clear, and ``lane_mask`` returns to 6'h3F. ``s_depth_tready`` and ``m_color_tvalid`` are low while in reset, and a row being sent is cut. The ring nodes keep passing traffic, and writes to a node whose core is in reset are dropped with ack clear and ``core_reset_drop`` set.
+     - Every lane's data path stops and its core registers return to their defaults, so every lane comes out disabled, with the default frame height and window and its coefficients at 0. The top's skids, packers, FIFOs and merge clear, and ``lane_mask`` returns to 6'h3F. ``s_depth_tready`` and ``m_color_tvalid`` are low while in reset, and a row being sent is cut. The ring nodes keep passing traffic. Writes to a node whose core is in reset are dropped and set ``core_reset_drop``, with ack as the specification gives under Writes and the handshake. ``rst_n`` must stay low for at least five ``ring_clk`` periods (50 ns) with both clocks running.
    * - ``ring_rst_n``
      - The ring links, the ring side's flags and any half-done handshake clear in every node. The cores keep their registers and go on with the loaded coefficients. A frame under way when a node leaves reset is ignored whole by that node and passed on. A write cut by the reset reaches the core whole or not at all.
 
@@ -441,7 +441,8 @@ and the register's value in the data words. Only STATUS is readable.
 Software loads a lane in this order:
 
 1. Write CONTROL with ``enable`` = 0, then read STATUS until ``busy`` is 0.
-   A frame under way finishes and flushes first.
+   A frame under way must first be completed by its source and flushed (see
+   the specification, Shadows and commit).
 2. Write the grid words 0 to 220. A grid write while enabled or busy is
    dropped and sets ``grid_rejected``, with ack set.
 3. Write FRAME_HEIGHT, WINDOW, INTRINSICS, DISTORTION and TRANSLATION, then

@@ -29,7 +29,9 @@ Every lane port except the clocks, the raw resets, ``scan_en`` and
      - in
      - 1
      - west
-     - core reset, active low, asynchronous, synchronized inside
+     - core reset, active low, asynchronous, synchronized inside. It must be
+       held low for at least five ``ring_clk`` periods (50 ns) while both
+       clocks run.
    * - ``lane_id``
      - in
      - 3
@@ -238,7 +240,8 @@ Lane registers
 ==============
 
 Registers are 64 bits wide and addressed by the header's register number.
-Only STATUS is readable. Defaults hold after ``rst_n``.
+Only STATUS is readable. Defaults hold after ``rst_n``. Bits outside the
+listed fields are ignored on write and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +336,9 @@ Lane STATUS
      - ``core_reset_drop``
      - a write came while the core was in reset (ring side)
 
-Core fields are a copy refreshed continuously by a handshake, so a read may
-be up to about 2 us old. A write to STATUS clears the ring side's flags at
+Core fields are a copy refreshed continuously by a handshake, and a read
+returns a copy at most 2 us old. During a core reset, within that age, they
+read as their reset values. A write to STATUS clears the ring side's flags at
 once and the core's counters and flags when the write reaches the core.
 
 Top registers
@@ -362,7 +366,8 @@ The top's ring node is node 0.
      - 0
      - ``beats`` counts output handshakes and wraps; write: clear
 
-Other register numbers take writes without effect and read as 0. Grid frames
+Other register numbers take writes without effect and read as 0. Bits
+outside the listed fields are handled as in the lane registers. Grid frames
 to node 0 are taken without effect.
 
 Where requests meet
@@ -387,18 +392,18 @@ Where requests meet
    * - ring write to a coefficient during a frame
      - lands in the written register; the data path uses it from the first start of frame after a COMMIT
    * - COMMIT and start of frame in the same cycle
-     - the commit that the core has taken by the cycle before the first pixel's acceptance counts for that frame; a later one waits for the next frame
+     - the commit that the core has taken by the cycle before the first pixel's acceptance counts for that frame; a later one waits for the next frame. At the top, a frame starts when its lane takes the first pixel from the input skid, which can be as long as the previous frame's flush after the pin handshake. A COMMIT, ``enable`` or FRAME_HEIGHT that reaches the lane in between still counts for that frame
    * - two writes to one node closer than the handshake
      - the second is dropped, ack clear, ``write_overrun`` set
    * - write to a lane whose core is in reset
-     - dropped, ack clear, ``core_reset_drop`` set; other nodes unaffected
+     - dropped and ``core_reset_drop`` set, with ack as given in the specification (Writes and the handshake); other nodes unaffected
    * - ring frame under way when a node leaves reset
      - ignored whole by that node, passed on unchanged
    * - truncated ring frame
-     - discarded by every node, passed on unchanged
+     - discarded by every node, so no write lands. The addressed node still sets ack on the header and answers whichever data words of a read arrived
    * - several lanes valid at the merge
      - round robin by beat at each level; each lane's beats stay in order, the order between lanes is free
-   * - TUSER pixel while the previous frame flushes
+   * - TUSER pixel while enabled and the previous frame flushes
      - held until the retire of the previous frame's last row has started
    * - pixel with TUSER while disabled
-     - accepted and discarded
+     - accepted and discarded at once, also while the previous frame flushes

@@ -60,12 +60,18 @@ Input rules
   and the frame ends after column 639 of row ``H`` - 1.
 - Outside a frame every pixel without TUSER is accepted and discarded. While
   the lane is disabled, pixels with TUSER are discarded too, so a disabled
-  camera never backs up its source.
+  camera never backs up its source. Pixels outside a frame set neither
+  ``sof_error`` nor ``row_length_error``.
+- Outside a frame a pixel is accepted within four ``clk`` cycles of being
+  presented. The exception is a pixel with TUSER that waits for the previous
+  frame's flush (see Frame end and flush).
 - Inside a frame, TUSER on a later pixel sets ``sof_error`` and the pixel is
   taken as an ordinary pixel. TLAST anywhere but column 639, or missing at
   column 639, sets ``row_length_error``. Neither changes the counters.
-- A pixel with TUSER is held (``s_depth_tready`` low) until the previous frame's
-  flush is down to one row (see Frame end and flush).
+- While the lane is enabled, a pixel with TUSER is held (``s_depth_tready``
+  low) until the previous frame's flush is down to one row. At the top, the
+  lane's two-entry input skid still takes that pixel at the pins, and the
+  top's ``s_depth_tready`` falls only once the skid is full.
 - Every accepted pixel of a frame takes one footprint slot in the splat unit,
   also a pixel that makes no footprint.
 
@@ -350,18 +356,21 @@ Frame end and flush
 After the last pixel of a frame, the rows from ``H - 1 - RETIRE_LAG`` to
 ``H - 1`` are still open. The lane flushes them: the retire unit then uses the
 retire slot and every read slot that no footprint needs, as far as the output
-buffer has room. A pixel with TUSER of the next frame is accepted once the
-retire of row ``H - 1`` has started.
+buffer has room. The output buffer holds four retire reads (eight beats)
+behind the port register. A pixel with TUSER of the next frame is accepted
+once the retire of row ``H - 1`` has started, and at the latest within four
+``clk`` cycles of that row's first beat.
 
 The source must leave a vertical blanking of at least
 ``VBLANK_MIN = 512 * (RETIRE_LAG + 1)`` ``clk`` cycles from the handshake of a
-frame's last pixel to the first pixel of the next frame, with ``RETIRE_LAG``
-taken as it acts (at most ``STRIP_ROWS`` - 2). With that blanking,
-``m_color_tready`` high at the top's output and all six lanes flushing at once,
-``s_depth_tready`` is high within 16 cycles of the next frame's first pixel
-being presented. The bound holds because a flushed row costs each lane 160
-beats, and the top's output carries two lane beats a cycle, so six lanes
-flush one row in 480 cycles.
+frame's last pixel to the first pixel of the next frame, with the
+``RETIRE_LAG`` of the frame that ends, taken as it acts (at most
+``STRIP_ROWS`` - 2). With that blanking, ``m_color_tready`` high at the
+top's output and all six lanes flushing at once, ``s_depth_tready`` is high
+within 16 cycles of the next frame's first pixel being presented. The bound
+holds because a flushed row costs each lane 160 beats, and the top's output
+carries two lane beats a cycle, so six lanes flush one row in 480 cycles. A
+lane alone with ``m_color_tready`` high meets the same bound.
 
 Row time
 --------
@@ -407,9 +416,10 @@ A frame is five words: a header and four data words, least significant first.
 - A node takes a word as a header only after a cycle with valid low. Its
   previous-valid flop resets to 1, so a frame already under way when the node
   leaves reset is ignored whole.
-- A frame whose valid falls before its fifth word is discarded. Words after the
-  fifth, before the next idle cycle, are ignored. The master leaves at least
-  one idle cycle between frames.
+- A frame whose valid falls before its fifth word lands no write (see the
+  interface document, Where requests meet). Words after the fifth, before the
+  next idle cycle, are ignored. The master leaves at least one idle cycle
+  between frames.
 - Every node passes every word on one cycle later. The addressed node sets the
   ack bit of a frame it takes, and for a read replaces the four data words
   with the register's value.
@@ -429,8 +439,14 @@ request falls. The handshake takes at most 10 ``ring_clk`` cycles.
 - The master must leave at least 10 ``ring_clk`` cycles between the fifth words
   of two writes to one node. A write that arrives while the handshake is busy
   is dropped, its ack stays clear, and ``write_overrun`` is set.
-- While the node's core is in reset, writes are dropped with ack clear and
+- While the node sees its core in reset, writes are dropped with ack clear and
   ``core_reset_drop`` is set. Ring traffic to other nodes goes on.
+- The node sees the core's reset and its end up to four ``ring_clk`` cycles
+  late. A write whose fifth word reaches the node before it sees the reset
+  has no effect after the reset, and ``core_reset_drop`` stays clear. A write
+  whose header came before and whose fifth word comes after is dropped with
+  its ack already set, and ``core_reset_drop`` is set. Reads are answered
+  during a core reset.
 - A grid write is taken only while the lane is disabled and idle (``enable``
   = 0 and ``busy`` = 0). Otherwise it is dropped and ``grid_rejected`` is set.
   Its ack is set, because the ring side cannot see the core's state in time.
@@ -453,8 +469,11 @@ row, so the frame under way ends at the height it started with.
 ``CONTROL`` acts at once, but ``enable`` is looked at only when a pixel with
 TUSER would start a frame. A frame under way when ``enable`` is cleared
 therefore finishes and flushes, and a grid write is taken once ``busy`` has
-fallen. The next frame then uses only rays of the grid as written, none held
-from before the write.
+fallen. A frame ends only after its ``H`` rows of pixels have been accepted.
+A lane whose source stops inside a frame stays busy, and rejects grid writes,
+until the source completes the frame or ``rst_n`` resets it, which at the top
+resets every lane. The next frame then uses only rays of the grid as written,
+none held from before the write.
 
 Status
 ------
@@ -466,17 +485,20 @@ the ring side's own flags. A write to STATUS clears its counters and flags.
 Reset of one domain alone
 =========================
 
-Each level synchronizes its own raw resets with ``d2c_sync``. Flops use
-synchronous reset behind the synchronizer, since no ASAP7 scan flop has an
-asynchronous reset. In test mode (``test_mode`` = 1) the raw pin drives the
-reset directly. Every clock gate's enable includes the synchronized reset, so
-registers behind a gate take their reset.
+Each level synchronizes its own raw resets with ``d2c_sync``. Each reset
+passes two synchronizer stages, and the ports behind it are quiet by the third
+edge of their clock after the pin falls. Flops use synchronous reset behind
+the synchronizer, since no ASAP7 scan flop has an asynchronous reset. In test
+mode (``test_mode`` = 1) the raw pin drives the reset directly. Every clock
+gate's enable includes the synchronized reset, so registers behind a gate take
+their reset.
 
 - ``rst_n`` alone stops the lane's data path and returns every core register to
   its default (so the lane comes out disabled). ``s_depth_tready`` and
   ``m_color_tvalid`` are low while the core is in reset. A row that was being
   sent is cut. The ring node drops and flags writes for that lane, and ring
-  traffic to other nodes goes on.
+  traffic to other nodes goes on. ``rst_n`` must stay low for at least five
+  ``ring_clk`` periods (50 ns) with both clocks running.
 - ``ring_rst_n`` alone clears the link registers, the ring side's flags and any
   half-done handshake. The ring side then waits for the core's acknowledge to
   fall before it starts another request. The core keeps its registers and goes
