@@ -480,7 +480,9 @@ Status
 
 The core refreshes a copy of its status in the ring domain continuously by a
 second four-phase handshake, and a STATUS read returns that copy together with
-the ring side's own flags. A write to STATUS clears its counters and flags.
+the ring side's own flags. While the node sees its core in reset, it holds the
+copy at the core's reset values and takes no word from the core. A write to
+STATUS clears its counters and flags.
 
 Reset of one domain alone
 =========================
