@@ -43,7 +43,7 @@
       "+test=blanking+seams",
       "+test=commit+withdrawn+voff",
       "+test=grid_enabled+midframe",
-      "+test=core_reset",
+      "+test=core_reset+status_in_reset",
       "+test=ring_reset",
       "+test=ring_frames",
       "+test=geometry"

@@ -46,6 +46,7 @@
       "+test=mask",
       "+test=blanking",
       "+test=core_reset",
+      "+test=status_in_reset",
       "+test=ring_reset",
       "+test=geometry"
     ]

@@ -455,6 +455,10 @@ module d2c_lane_tb;
         core_reset_episode();
         abandon = 1;
       end
+      "status_in_reset": begin
+        status_in_reset_episode();
+        abandon = 1;
+      end
       default: ;
     endcase
   endtask
@@ -699,6 +703,127 @@ module d2c_lane_tb;
     source.restart();
   endtask
 
+  // STATUS IN CORE RESET
+  // The core's fields are read from STATUS_AGE into a long core reset, by which time the copy must show the
+  // defaults. The ring side's flags are not judged here.
+  localparam int CORE_RESET_HOLD = 1200;    // ring cycles, 12 us
+  localparam int READ_SPACING = 150;        // ring cycles between reads in the reset
+  localparam int READ_CYCLES = 30;          // ring cycles that one read may take
+
+  function automatic string core_fields(logic [63:0] value);
+    return $sformatf("[20:0] %06h (dropped_footprints %0d, grid_rejected %0d, commit_pending %0d, busy %0d, row_length_error %0d, sof_error %0d)",
+                     value[20:0], value[15:0], value[16], value[17], value[18], value[19], value[20]);
+  endfunction
+
+  task automatic check_core_defaults(string when, logic [63:0] value);
+    $display("STATUS %s: %016h", when, value);
+    if (value[20:0] != 0)
+      fail($sformatf("STATUS %s: core fields %s, expected the reset value 0", when, core_fields(value)));
+  endtask
+
+  // RESET UNDER A READ
+  // A read answers one value in its four words, so a core reset that meets a STATUS read must give either the
+  // copy from before the reset or the defaults. Each pass starts its read one ring cycle later after rst_n falls,
+  // so that one of them meets the end of the synchronizer's delay inside the frame. The pixels of each pass run
+  // on the default registers, which send every footprint outside the image.
+  localparam int READ_OFFSETS = 5;
+  localparam int PASS_PIXELS = 8;
+
+  task automatic reset_under_read(int offset);
+    logic [63:0] earlier;
+    logic [63:0] value;
+    int taken = source.injected_accepted;
+
+    // Drops and busy on the default registers
+    write_checked(REG_CONTROL, 64'h1, 1);
+    for (int pixel = 0; pixel < PASS_PIXELS; pixel++) begin
+      source.inject({pixel == 0, 1'b0, 16'd1000});
+      while (source.injected_accepted < taken + pixel + 1)
+        @(posedge clk);
+    end
+    ring.idle(STATUS_AGE);
+    status(earlier);
+    if (earlier[15:0] == 0 || !earlier[18])
+      fail($sformatf("STATUS ahead of the reset at read offset %0d: core fields %s, where drops and busy must be set",
+                     offset, core_fields(earlier)));
+
+    // Reset, then the read
+    #0.3 rst_n = 0;
+    ring.idle(offset);
+    status(value);
+    $display("STATUS read %0d ring cycles after rst_n fell: %016h, with %016h before the reset", offset, value, earlier);
+    if (value[20:0] != earlier[20:0] && value[20:0] != 0)
+      fail($sformatf("STATUS read %0d ring cycles after rst_n fell: core fields %s, neither the copy %06h from before the reset nor the defaults",
+                     offset, core_fields(value), earlier[20:0]));
+    ring.idle(30);
+    #2.13 rst_n = 1;
+    repeat (64) @(posedge clk);
+  endtask
+
+  task automatic status_in_reset_episode();
+    logic [63:0] value;
+    longint start;
+    longint fall;
+    realtime fall_time;
+    string when;
+
+    // Commit pending in a frame with drops
+    while (source.index < source.frame_begin[0] + 2 * ROW_PIXELS)
+      @(posedge clk);
+    write_checked(REG_COMMIT, 64'h0, 1);
+    ring.idle(STATUS_AGE);
+    start = cycle;
+    do begin
+      status(value);
+      if (value[15:0] == 0 || !value[17] || !value[18])
+        ring.idle(20);
+    end while ((value[15:0] == 0 || !value[17] || !value[18]) && cycle - start < longint'(3000.0 / clk_period));
+    $display("STATUS before the core reset: %016h", value);
+    if (value[15:0] == 0 || !value[17] || !value[18])
+      fail($sformatf("STATUS before the core reset: core fields %s, where drops, commit_pending and busy must all be set",
+                     core_fields(value)));
+
+    // Core reset with the ring running
+    depth_stop = 1;
+    ready_mode = READY_HIGH;
+    #0.3 rst_n = 0;
+    fall = ring.cycle;
+    fall_time = $realtime;
+    protocol_armed = 0;
+    repeat (7) @(posedge clk);
+    beats_barred = 1;
+
+    for (int due = STATUS_AGE; due + READ_CYCLES <= CORE_RESET_HOLD; due += READ_SPACING) begin
+      while (ring.cycle < fall + due)
+        ring.idle(1);
+      when = $sformatf("%0.2f us into the core reset", ($realtime - fall_time) / 1000.0);
+      status(value);
+      check_core_defaults(when, value);
+    end
+    while (ring.cycle < fall + CORE_RESET_HOLD)
+      ring.idle(1);
+
+    // Release, after which the disabled lane takes and discards the pixel held through the reset.
+    #2.13 rst_n = 1;
+    repeat (64) @(posedge clk);
+    if (s_depth_tvalid)
+      fail("the pixel held through the core reset was not taken within 64 cycles of its release");
+    protocol_armed = 1;
+    ring.idle(STATUS_AGE);
+    status(value);
+    check_core_defaults("after the core reset", value);
+
+    for (int offset = 0; offset < READ_OFFSETS; offset++)
+      reset_under_read(offset);
+
+    // Second pass, checked in full
+    beat_index = 0;
+    beats_barred = 0;
+    frames_allowed = 0;
+    depth_stop = 0;
+    source.restart();
+  endtask
+
   // GEOMETRY CASE
   // A pinhole pair with no distortion and no translation, made and predicted by the bench. The frame is tall
   // enough to use grid rows 8 and 9, and a depth focal length of 500 pixels makes the ray step between grid
@@ -810,6 +935,7 @@ module d2c_lane_tb;
       "commit": case_name = "commit";
       "grid_enabled": case_name = "grid_enabled";
       "core_reset": case_name = "basic";
+      "status_in_reset": case_name = "basic";
       "ring_reset": case_name = "basic";
       "ring_frames": case_name = "basic";
       "geometry": case_name = "";
@@ -891,6 +1017,9 @@ module d2c_lane_tb;
     if (part == "core_reset") begin
       run_case(frames - 1);
       run_case(-1);
+    end else if (part == "status_in_reset") begin
+      run_case(0);
+      run_case(-1);
     end else begin
       run_case(0);
     end
@@ -911,7 +1040,7 @@ module d2c_lane_tb;
     end
     if (beat_index != beat_count)
       fail($sformatf("%0d beats came out, %0d expected", beat_index, beat_count));
-    if (part != "core_reset" && source.accepted != source.pixel_count)
+    if (part != "core_reset" && part != "status_in_reset" && source.accepted != source.pixel_count)
       fail($sformatf("%0d pixels accepted, %0d in the case", source.accepted, source.pixel_count));
     if (check_start) begin
       $display("frame start: first pixel taken %0d cycles after it was presented", source.start_wait_max);

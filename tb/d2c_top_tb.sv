@@ -508,6 +508,10 @@ module d2c_top_tb;
         core_reset_episode();
         abandon = 1;
       end
+      "status_in_reset": begin
+        status_in_reset_episode();
+        abandon = 1;
+      end
       default: ;
     endcase
   endtask
@@ -633,6 +637,110 @@ module d2c_top_tb;
     for (int node = 0; node <= LANES; node++)
       write_checked(node, status_register(node), 64'h0, 1);
     ring.wait_handshakes();
+    beats_total = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      beat_index[lane] = 0;
+    beats_barred = 0;
+    frames_allowed = 0;
+    depth_stop = 0;
+    -> restart_sources;
+  endtask
+
+  // STATUS IN CORE RESET
+  // Every node is read from STATUS_AGE into a long core reset, by which time each copy must show the defaults of
+  // the core's fields. The ring side's flags are not judged here.
+  localparam int STATUS_AGE = 220;          // ring cycles after which STATUS shows the core's state
+  localparam int CORE_RESET_HOLD = 900;     // ring cycles, 9 us
+  localparam int READ_SPACING = 150;        // ring cycles between rounds of reads in the reset
+  localparam int ROUND_CYCLES = 120;        // ring cycles that one round of seven reads may take
+
+  function automatic bit core_fields_set(int node, logic [63:0] value);
+    if (node == 0)
+      return value[31:0] != 0;
+    return value[15:0] != 0 && value[17] && value[18];
+  endfunction
+
+  function automatic string core_fields(int node, logic [63:0] value);
+    if (node == 0)
+      return $sformatf("beats %0d", value[31:0]);
+    return $sformatf("[20:0] %06h (dropped_footprints %0d, grid_rejected %0d, commit_pending %0d, busy %0d, row_length_error %0d, sof_error %0d)",
+                     value[20:0], value[15:0], value[16], value[17], value[18], value[19], value[20]);
+  endfunction
+
+  task automatic check_core_defaults(string when);
+    logic [63:0] value;
+    for (int node = 0; node <= LANES; node++) begin
+      status(node, value);
+      $display("STATUS %s, node %0d: %016h", when, node, value);
+      if ((node == 0 && value[31:0] != 0) || (node > 0 && value[20:0] != 0))
+        fail($sformatf("STATUS %s: node %0d %s, expected the reset value 0", when, node, core_fields(node, value)));
+    end
+  endtask
+
+  task automatic status_in_reset_episode();
+    logic [63:0] value;
+    longint start;
+    longint fall;
+    realtime fall_time;
+
+    // Commit pending in every lane, in a frame with drops
+    wait_mid_frame(0);
+    for (int node = 1; node <= LANES; node++)
+      write_checked(node, REG_COMMIT, 64'h0, 1);
+    ring.idle(STATUS_AGE);
+    start = cycle;
+    for (int node = 0; node <= LANES; node++) begin
+      status(node, value);
+      while (!core_fields_set(node, value) && cycle - start < longint'(3000.0 / clk_period)) begin
+        ring.idle(20);
+        status(node, value);
+      end
+      $display("STATUS before the core reset, node %0d: %016h", node, value);
+      if (!core_fields_set(node, value))
+        fail($sformatf("STATUS before the core reset: node %0d %s, where %s", node, core_fields(node, value),
+                       node == 0 ? "beats must be counting" : "drops, commit_pending and busy must all be set"));
+    end
+
+    // Core reset with the ring running
+    depth_stop = 1;
+    ready_mode = READY_HIGH;
+    #0.3 rst_n = 0;
+    fall = ring.cycle;
+    fall_time = $realtime;
+    protocol_armed = 0;
+    repeat (7) @(posedge clk);
+    beats_barred = 1;
+
+    for (int due = STATUS_AGE; due + ROUND_CYCLES <= CORE_RESET_HOLD; due += READ_SPACING) begin
+      while (ring.cycle < fall + due)
+        ring.idle(1);
+      check_core_defaults($sformatf("%0.2f us into the core reset", ($realtime - fall_time) / 1000.0));
+    end
+    while (ring.cycle < fall + CORE_RESET_HOLD)
+      ring.idle(1);
+
+    // Release, after which the disabled lanes take and discard the pixels held through the reset.
+    #2.13 rst_n = 1;
+    repeat (64) @(posedge clk);
+    if (s_depth_tvalid != 0)
+      fail($sformatf("the pixels held through the core reset on lanes %06b were not taken within 64 cycles of its release",
+                     s_depth_tvalid));
+    protocol_armed = 1;
+    ring.idle(STATUS_AGE);
+    check_core_defaults("after the core reset");
+
+    // A fresh copy after the reset
+    for (int node = 1; node <= LANES; node++)
+      write_checked(node, REG_COMMIT, 64'h0, 1);
+    ring.idle(STATUS_AGE);
+    for (int node = 1; node <= LANES; node++) begin
+      status(node, value);
+      if (!value[17])
+        fail($sformatf("STATUS after a COMMIT that followed the core reset: node %0d %s, where commit_pending must be set",
+                       node, core_fields(node, value)));
+    end
+
+    // Second pass, checked in full
     beats_total = 0;
     for (int lane = 0; lane < LANES; lane++)
       beat_index[lane] = 0;
@@ -779,6 +887,10 @@ module d2c_top_tb;
         stop_rows = 2;
       end
       "core_reset": case_name = "top_mask";
+      "status_in_reset": begin
+        case_name = "top_basic";
+        frames_run = 1;
+      end
       "ring_reset": case_name = "top_basic";
       "geometry": begin
         case_name = "top_cross";
@@ -833,6 +945,9 @@ module d2c_top_tb;
 
     if (test == "core_reset") begin
       run_case(frames - 1);
+      run_case(-1);
+    end else if (test == "status_in_reset") begin
+      run_case(0);
       run_case(-1);
     end else begin
       run_case(0);
