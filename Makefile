@@ -34,6 +34,7 @@ $(1)_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspat
 $(1)_CONFIG := flow/$(2)/config.mk
 $(1)_SETTINGS := --setting "NUM_CORES=$$($(1)_NUM_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 $(1)_ECO_ROUTE ?= 1
+$(1)_ECO_RAIL ?= 0
 
 # Each digest holds the previous stage's digest, so a change reruns every stage after it. A stage reads only its own
 # section of the configuration.
@@ -58,7 +59,7 @@ $$($(1)_STAMPS)/route.sum: $$($(1)_STAMPS)/grt.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< $$($(1)_ROUTE_SCRIPTS)
 $$($(1)_STAMPS)/eco.sum: $$($(1)_STAMPS)/route.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_layers.tcl \
-	  --setting "ECO_ROUTE=$$($(1)_ECO_ROUTE)"
+	  --setting "ECO_ROUTE=$$($(1)_ECO_ROUTE)" --setting "ECO_RAIL=$$($(1)_ECO_RAIL)"
 $$($(1)_STAMPS)/final.sum: $$($(1)_STAMPS)/eco.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< --section $$($(1)_CONFIG) FINISHING $(SCRIPTS)/gds_dates.py
 $$($(1)_STAMPS)/abstract.sum: $$($(1)_STAMPS)/final.sum FORCE
@@ -98,7 +99,7 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.sum | $$($(1)_STAMPS)/grt.done
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.sum | $$($(1)_STAMPS)/route.done
 	$$($(1)_ORFS) run RUN_SCRIPT=$(abspath $(SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  D2C_ECO_INPUT=$$($(1)_RESULTS)/5_route_main.odb D2C_ECO_OUTPUT=$$($(1)_RESULTS)/5_route.odb \
-	  D2C_ECO_ROUTE=$$($(1)_ECO_ROUTE)
+	  D2C_ECO_ROUTE=$$($(1)_ECO_ROUTE) D2C_ECO_RAIL=$$($(1)_ECO_RAIL)
 	@touch $$@
 $$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.sum | $$($(1)_STAMPS)/eco.done
 	$$($(1)_ORFS) do-finish do-gds
@@ -121,6 +122,8 @@ $(1)-final: $$($(1)_STAMPS)/final.done
 $(1)-abstract: $$($(1)_STAMPS)/abstract.done
 endef
 
+# The lane's rows end against nine SRAMs, so its ECO moves tree buffers off the rails that no strap feeds nearby.
+lane_ECO_RAIL := 1
 $(eval $(call level,lane,d2c_lane,$(LANE_RTL)))
 
 -include flow/d2c_top/rules.mk

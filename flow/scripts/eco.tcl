@@ -367,7 +367,88 @@ if {[llength $lane_insts]} {
   lane_offset_limit $lane_insts $insertion
 }
 
-if {!$skew_swaps && !$lane_swaps && ![violations] && ![llength $electrical]} {
+# TREE BUFFERS ON UNFED RAILS
+# The M2 rails take the supply from the M5 straps every 5.4 um, but a rail on the edge of a macro's halo and the end
+# of a row beside a macro reach the next strap only along the rails. In run 030 a BUFx12 of the tree on the rail below
+# two abutting SRAMs, 18 um from the nearest strap via, drew VSS down by 0.70%, and one at a row end beside the ray
+# grid's SRAM, 3 um from its via, drew VDD down by 0.54%, where 0.5% is allowed. A tree buffer whose centre lies more
+# than half a strap pitch from the nearest via on either of its rails moves to the nearest site that is centred on a
+# via pair of its rails (the VDD and VSS straps stand 0.19 um apart), an even number of rows away so that it keeps
+# its orientation. The step runs where the level sets
+# D2C_ECO_RAIL to 1.
+proc rail_vias {block} {
+  set vias {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![string match VIA23* [$via getName]]} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend vias $y $x
+      }
+    }
+  }
+  return $vias
+}
+
+proc rail_key {vias y} {
+  foreach key [dict keys $vias] {
+    if {abs($key - $y) <= 2} { return $key }
+  }
+  return ""
+}
+
+proc nearest_via {vias y x} {
+  set key [rail_key $vias $y]
+  if {$key eq ""} { return 1e12 }
+  set best 1e12
+  foreach via [dict get $vias $key] {
+    set distance [expr {abs($via - $x)}]
+    if {$distance < $best} { set best $distance }
+  }
+  return $best
+}
+
+set rail_moves {}
+if {[info exists ::env(D2C_ECO_RAIL)] && $::env(D2C_ECO_RAIL)} {
+  set dbu [$block getDbUnitsPerMicron]
+  set half_pitch [expr {round(2.7 * $dbu)}]
+  set tolerance [expr {round(0.05 * $dbu)}]
+  set pair [expr {round(0.2 * $dbu)}]
+  set vias [rail_vias $block]
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set far [expr {max([nearest_via $vias [$box yMin] $centre], [nearest_via $vias [$box yMax] $centre])}]
+    if {$far <= $half_pitch + $tolerance} continue
+    set best {}
+    for {set step -10} {$step <= 10} {incr step 2} {
+      set bottom [expr {[$box yMin] + $step * $row_height}]
+      set top [expr {$bottom + $row_height}]
+      set key [rail_key $vias $bottom]
+      if {$key eq "" || [rail_key $vias $top] eq ""} continue
+      foreach via [dict get $vias $key] {
+        if {[nearest_via $vias $top $via] > $pair} continue
+        set cost [expr {abs($via - $centre) + abs($bottom - [$box yMin])}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost [expr {$via + $pair / 2 - ([$box xMax] - [$box xMin]) / 2}] $bottom]
+        }
+      }
+    }
+    if {![llength $best]} {
+      utl::warn FLW 1038 "no site on a fed rail within ten rows of tree buffer [$inst getName]"
+      continue
+    }
+    lappend rail_moves $inst [lindex $best 1] [lindex $best 2] $far
+  }
+}
+
+if {!$skew_swaps && !$lane_swaps && ![violations] && ![llength $electrical] && ![llength $rail_moves]} {
   utl::info FLW 962 "no violation at either corner, the routed database is kept as it is"
   write_db $output
   exit
@@ -469,6 +550,21 @@ proc open_session {} {
   global_route
   global_route -start_incremental
   set session 1
+}
+
+# The tree buffers found above move inside the session, so that legalization and the reroute take them with the rest.
+if {[llength $rail_moves]} {
+  open_session
+  set moved {}
+  foreach {inst x y far} $rail_moves {
+    lassign [$inst getLocation] x0 y0
+    $inst setLocation $x $y
+    lappend moved [format "%s %.2f um from its via, moved by %.2f, %.2f um" [$inst getName] [expr {$far / double($dbu)}] \
+      [expr {($x - $x0) / double($dbu)}] [expr {($y - $y0) / double($dbu)}]]
+  }
+  utl::info FLW 1037 "[llength $moved] tree buffers moved onto fed rails: [join $moved {, }]"
+} else {
+  utl::info FLW 1037 "0 tree buffers moved onto fed rails"
 }
 
 # SLEW AND CAPACITANCE
