@@ -35,6 +35,7 @@ $(1)_CONFIG := flow/$(2)/config.mk
 $(1)_SETTINGS := --setting "NUM_CORES=$$($(1)_NUM_CORES)" --setting "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 $(1)_ECO_ROUTE ?= 1
 $(1)_ECO_RAIL ?= 0
+$(1)_ECO_CLOCK_SLEW ?= 0
 
 # Each digest holds the previous stage's digest, so a change reruns every stage after it. A stage reads only its own
 # section of the configuration.
@@ -59,7 +60,7 @@ $$($(1)_STAMPS)/route.sum: $$($(1)_STAMPS)/grt.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< $$($(1)_ROUTE_SCRIPTS)
 $$($(1)_STAMPS)/eco.sum: $$($(1)_STAMPS)/route.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_layers.tcl \
-	  --setting "ECO_ROUTE=$$($(1)_ECO_ROUTE)" --setting "ECO_RAIL=$$($(1)_ECO_RAIL)"
+	  --setting "ECO_ROUTE=$$($(1)_ECO_ROUTE)" --setting "ECO_RAIL=$$($(1)_ECO_RAIL)" --setting "ECO_CLOCK_SLEW=$$($(1)_ECO_CLOCK_SLEW)"
 $$($(1)_STAMPS)/final.sum: $$($(1)_STAMPS)/eco.sum FORCE
 	@$(PYTHON) $(SCRIPTS)/stamp.py $$@ $$< --section $$($(1)_CONFIG) FINISHING $(SCRIPTS)/gds_dates.py
 $$($(1)_STAMPS)/abstract.sum: $$($(1)_STAMPS)/final.sum FORCE
@@ -99,7 +100,7 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.sum | $$($(1)_STAMPS)/grt.done
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.sum | $$($(1)_STAMPS)/route.done
 	$$($(1)_ORFS) run RUN_SCRIPT=$(abspath $(SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  D2C_ECO_INPUT=$$($(1)_RESULTS)/5_route_main.odb D2C_ECO_OUTPUT=$$($(1)_RESULTS)/5_route.odb \
-	  D2C_ECO_ROUTE=$$($(1)_ECO_ROUTE) D2C_ECO_RAIL=$$($(1)_ECO_RAIL)
+	  D2C_ECO_ROUTE=$$($(1)_ECO_ROUTE) D2C_ECO_RAIL=$$($(1)_ECO_RAIL) D2C_ECO_CLOCK_SLEW=$$($(1)_ECO_CLOCK_SLEW)
 	@touch $$@
 $$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.sum | $$($(1)_STAMPS)/eco.done
 	$$($(1)_ORFS) do-finish do-gds

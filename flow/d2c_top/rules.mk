@@ -13,6 +13,8 @@ top_ROUTE_SCRIPTS := $(SCRIPTS)/top_fill_pre.tcl
 # which the ECO now lifts from every net that keeps its wires. Run 017 kept every wire, and its hold misses at the
 # lane boundary, which the global route's estimate read 17 ps better than the extraction, needed buffers.
 top_ECO_ROUTE := 1
+# Sign-off's 60 ps clock slew limit is kept by the ECO at the slow corner, where the top's leaves are slowest.
+top_ECO_CLOCK_SLEW := 60
 
 $(eval $(call level,top,d2c_top,$(TOP_RTL)))
 

@@ -64,6 +64,37 @@ proc electrical_violators {} {
         counts $count"
     }
   }
+  return [concat $found [clock_slew_violators]]
+}
+
+# CLOCK SLEW
+# Sign-off holds the clock pins of registers and clock gates to 60 ps of slew at every corner, which no Liberty or SDC
+# limit of the flow states. In run 030 two BUFx12 leaves of the top, driving 9 and 12 registers, gave 67.5 ps at TT
+# and 73.5 ps at SS. Where the level sets D2C_ECO_CLOCK_SLEW (ps), each such pin whose slew over the loaded corners
+# (the slow one gives the greatest) is over it joins the slew violators, and its driver is repaired like theirs but
+# never split. The port-register step's delay buffers keep their cells, whose delay it chose: behind BUFx4 the slew
+# falls further from SS to TT (67.6 to 55.6 ps in run 030) than behind the tree's BUFx12 (73.5 to 67.5 ps).
+proc clock_slew_violators {} {
+  if {![info exists ::env(D2C_ECO_CLOCK_SLEW)] || $::env(D2C_ECO_CLOCK_SLEW) <= 0} { return {} }
+  set limit $::env(D2C_ECO_CLOCK_SLEW)
+  set found {}
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICGx*"]
+  set sinks [all_registers -clock_pins]
+  if {[llength $gates]} {
+    set sinks [concat $sinks [get_pins -quiet -of_objects $gates -filter "name == CLK"]]
+  }
+  foreach pin $sinks {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      utl::error FLW 1039 "no slew at clock pin [get_full_name $pin]"
+    }
+    if {$slew <= $limit} continue
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match port_clock_delay_* [get_name [get_cells -of_objects $driver]]]} {
+      continue
+    }
+    lappend found [list slew [lindex $::env(CORNERS) 0] [get_full_name $pin] [format %.2f $slew] $limit]
+  }
   return $found
 }
 
@@ -676,6 +707,10 @@ for {set round 0} {$reroute && $round < 16 && [llength $electrical]} {incr round
     }
     if {[dict exists $buffered $net_name]} continue
     dict set buffered $net_name 1
+    if {[[$driver getNet] getSigType] eq "CLOCK" || [string match clknet_* $net_name]} {
+      dict set unrepaired $net_name "clock net $net_name, driven by $master, which is not split"
+      continue
+    }
 
     lassign [$driver getAvgXY] - driver_x driver_y
     set loads {}
