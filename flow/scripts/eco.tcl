@@ -64,26 +64,22 @@ proc electrical_violators {} {
         counts $count"
     }
   }
-  return [concat $found [clock_slew_violators]]
+  return $found
 }
 
 # CLOCK SLEW
-# Sign-off holds the clock pins of registers and clock gates to 60 ps of slew at every corner, which no Liberty or SDC
-# limit of the flow states. In run 030 two BUFx12 leaves of the top, driving 9 and 12 registers, gave 67.5 ps at TT
-# and 73.5 ps at SS. Where the level sets D2C_ECO_CLOCK_SLEW (ps), each such pin whose slew over the loaded corners
-# (the slow one gives the greatest) is over it joins the slew violators, and its driver is repaired like theirs but
-# never split. The port-register step's delay buffers keep their cells, whose delay it chose: behind BUFx4 the slew
-# falls further from SS to TT (67.6 to 55.6 ps in run 030) than behind the tree's BUFx12 (73.5 to 67.5 ps).
+# Sign-off holds the clock pins of registers to 60 ps of slew at every corner, which no Liberty or SDC limit of the
+# flow states. In run 030 two BUFx12 leaves of the top gave 67.5 ps at TT and 73.5 ps at SS at registers 50 to
+# 110 um from them, while their own outputs switched in 15 to 21 ps: the slew comes from the wire, and a BUFx24 in
+# SLVT still left 64 ps at TT. Where the level sets D2C_ECO_CLOCK_SLEW (ps), the registers over it at the slow corner,
+# which gives the greatest clock slews, are moved behind a new BUFx12 at their centroid, one buffer a net. The
+# port-register step's delay buffers are left alone, since their delay was chosen for port skew, and behind BUFx4
+# the slew falls further from SS to TT (67.6 to 55.6 ps in run 030).
 proc clock_slew_violators {} {
   if {![info exists ::env(D2C_ECO_CLOCK_SLEW)] || $::env(D2C_ECO_CLOCK_SLEW) <= 0} { return {} }
   set limit $::env(D2C_ECO_CLOCK_SLEW)
   set found {}
-  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICGx*"]
-  set sinks [all_registers -clock_pins]
-  if {[llength $gates]} {
-    set sinks [concat $sinks [get_pins -quiet -of_objects $gates -filter "name == CLK"]]
-  }
-  foreach pin $sinks {
+  foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} {
       utl::error FLW 1039 "no slew at clock pin [get_full_name $pin]"
@@ -93,7 +89,7 @@ proc clock_slew_violators {} {
     if {[llength $driver] == 1 && [string match port_clock_delay_* [get_name [get_cells -of_objects $driver]]]} {
       continue
     }
-    lappend found [list slew [lindex $::env(CORNERS) 0] [get_full_name $pin] [format %.2f $slew] $limit]
+    lappend found [list [get_full_name $pin] $slew [sta::sta_to_db_pin $pin]]
   }
   return $found
 }
@@ -479,7 +475,9 @@ if {[info exists ::env(D2C_ECO_RAIL)] && $::env(D2C_ECO_RAIL)} {
   }
 }
 
-if {!$skew_swaps && !$lane_swaps && ![violations] && ![llength $electrical] && ![llength $rail_moves]} {
+set clock_slews [clock_slew_violators]
+if {!$skew_swaps && !$lane_swaps && ![violations] && ![llength $electrical] && ![llength $rail_moves] &&
+    ![llength $clock_slews]} {
   utl::info FLW 962 "no violation at either corner, the routed database is kept as it is"
   write_db $output
   exit
@@ -707,10 +705,6 @@ for {set round 0} {$reroute && $round < 16 && [llength $electrical]} {incr round
     }
     if {[dict exists $buffered $net_name]} continue
     dict set buffered $net_name 1
-    if {[[$driver getNet] getSigType] eq "CLOCK" || [string match clknet_* $net_name]} {
-      dict set unrepaired $net_name "clock net $net_name, driven by $master, which is not split"
-      continue
-    }
 
     lassign [$driver getAvgXY] - driver_x driver_y
     set loads {}
@@ -754,6 +748,47 @@ if {!$reroute} {
 dict for {net_name text} $unrepaired {
   utl::warn FLW 949 "slew or capacitance not repaired at $text"
 }
+
+# The clock slew step, after the other repairs and ahead of the hold repair, which then sees the new arrivals.
+set clock_buffers 0
+if {[llength $clock_slews]} {
+  set groups {}
+  set worst {}
+  foreach item $clock_slews {
+    lassign $item - slew iterm
+    set net_name [[$iterm getNet] getName]
+    dict lappend groups $net_name $iterm
+    if {![dict exists $worst $net_name] || $slew > [dict get $worst $net_name]} { dict set worst $net_name $slew }
+  }
+  dict for {net_name iterms} $groups {
+    open_session
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set x [expr {round($x / double([llength $iterms]))}]
+    set y [expr {round($y / double([llength $iterms]))}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] eco_clock_$clock_buffers]
+    set load_net [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+    $load_net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $load_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 1040 [format "%d registers of %s behind eco_clock_%d at %.1f, %.1f um, worst slew %.1f ps before" \
+      [llength $iterms] $net_name $clock_buffers [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [dict get $worst $net_name]]
+    incr clock_buffers
+  }
+}
+utl::info FLW 1041 "$clock_buffers clock buffers inserted for clock slew"
 
 # HOLD
 # A BUFx2 adds about 11 ps at FF. An endpoint gets one a round while its setup slack allows it. The ECO keeps 6 ps
@@ -937,6 +972,13 @@ report_wns
 report_worst_slack -min
 violations
 report_electrical [electrical_violators]
+set clock_slews [clock_slew_violators]
+if {[llength $clock_slews]} {
+  utl::warn FLW 1042 "[llength $clock_slews] register clock pins over $::env(D2C_ECO_CLOCK_SLEW) ps of slew at the\
+    slow corner after the ECO: [join [lmap item $clock_slews {format "%s %.1f ps" {*}[lrange $item 0 1]}] {, }]"
+} elseif {[info exists ::env(D2C_ECO_CLOCK_SLEW)] && $::env(D2C_ECO_CLOCK_SLEW) > 0} {
+  utl::info FLW 1042 "no register clock pin over $::env(D2C_ECO_CLOCK_SLEW) ps of slew at the slow corner"
+}
 if {[llength $lane_insts]} {
   lane_offset_limit $lane_insts $insertion
 }
