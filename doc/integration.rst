@@ -11,12 +11,11 @@ the scan outputs on the south edge. These notes give what the chip needs to
 place, time, power and test the block. Behaviour, formats and registers are
 in the specification and the interface document.
 
-Figures name their run. The lane's database is run 019's, which is run 012's
-layout with one clock buffer moved to another Vt flavour, and the top's is run
-027's. Run 029, ``make signoff`` from an empty build folder at commit 6de07e8
-(release 1.1), built both again byte for byte and signed them off with the
-release bars; the hand-off is built from run 029. Release 1.0 (run 023) had
-the same lane and the top of run 021. Figures of
+Figures name their run. Both levels' databases are run 030's, built from
+an empty build folder at commit 7cc84ea and finished from their ECO stage at
+commit a9224db, and signed off with the release bars; the hand-off is built
+from run 030. Release 1.1 (run 029) had the lane of run 019 and the top of
+run 027. Figures of
 runs 015 to 020 describe earlier top databases and are named as such. Figures that rest on the SRAM's typical-only view or on the lanes'
 timing views (their abstract at the top) are marked as estimates.
 
@@ -221,11 +220,11 @@ files are nearly the same for both clocks, which is not explained yet (the
 lane's files differ by clock). The mean figures are per clock. The lanes'
 registers are aimed at the top's mean by the tree, and the ECO can trim
 them after routing by moving buffers of the lanes' branch to another Vt
-flavour. In run 027 it moved none, and every lane's mean register arrival is
-within 3.9 ps of the top's at SS and 9.7 ps at FF, by the flat check with
+flavour. In run 030 it moved none, and every lane's mean register arrival is
+within 5.5 ps of the top's at SS and 13.0 ps at FF, by the flat check with
 both levels' parasitics. The
 lanes' ``ring_clk`` pins hang on a spine in the ring's direction, so the
-lanes' ring registers trail the top's by up to 534 ps at SS. The ring's paths
+lanes' ring registers trail the top's by up to 430 ps at SS. The ring's paths
 are timed at 100 MHz and pass.
 
 Resets
@@ -292,28 +291,28 @@ TT (lane positions in the lane's coordinates):
      - run
      - worst at
    * - lane, VDD
+     - 0.38% (2.66 mV)
+     - 0.5%
+     - 030
+     - ``clkbuf_leaf_25_clk`` (107.2, 98.6)
+   * - lane, VSS
      - 0.38% (2.63 mV)
      - 0.5%
-     - 012
-     - ``clkbuf_0_clk_regs`` (87.2, 64.5)
-   * - lane, VSS
-     - 0.44% (3.1 mV)
-     - 0.5%
-     - 012
-     - ``clkbuf_leaf_50_clk`` (87.2, 37.3)
+     - 030
+     - ``clkload3`` (116.0, 69.1)
    * - top, VDD
-     - 1.41% (9.85 mV)
+     - 1.41% (9.87 mV)
      - 2.5%
-     - 015
+     - 030
      - ``u_lane1`` (102.4, 655.3)
    * - top, VSS
-     - 2.49% (17.4 mV)
+     - 2.50% (17.5 mV, 2.4956%)
      - 2.5%
-     - 015
+     - 030
      - ``u_lane5`` (102.4, 70.4)
 
 The two shares add to the 3% of the specification, and the two worst VSS
-figures add to 2.93%. The top counts each lane
+figures add to 2.87%. The top counts each lane
 as one load at the lane's own power, so the top's figures are estimates.
 
 Power at the workload (the lane bench's ``workload`` test, TT, ``func``):
@@ -327,21 +326,21 @@ Power at the workload (the lane bench's ``workload`` test, TT, ``func``):
      - of which SRAMs (mW)
      - run
    * - each lane, ``u_lane0`` to ``u_lane5``
-     - 71.19
+     - 71.32
      - 52.47 (nine macros)
-     - 012
+     - 030
    * - the top's own logic
-     - 3.0
+     - 3.1
      - none
-     - 015
+     - 030
    * - the block
-     - 430.1
+     - 431.0
      - 314.8
-     - 015, estimate
+     - 030, estimate
 
 The top's sign-off counts every lane as one load at the lane run's
-71.19 mW, so no figure differs by lane. Of a lane's 71.19 mW, 1.24 mW
-is leakage.
+71.32 mW, so no figure differs by lane. Leakage was last read on run 012's
+lane, 1.24 mW of 71.19 mW.
 
 Test
 ====
@@ -503,10 +502,10 @@ off.
 Known weaknesses and open items
 ===============================
 
-Both levels are signed off: the lane's run 019 and the top's run 027 read
-SIGNOFF PASS, and run 029 rebuilt both byte for byte from a clean checkout
-and read SIGNOFF PASS with the release bars (release 1.1). The items below
-are open or are the limits of what was checked.
+The lane of run 030 reads SIGNOFF PASS with the release bars. The top of
+run 030 passed every check of the design with the release bars, and its
+record check is taken again on the renewed figures (record 030). The items
+below are open or are the limits of what was checked.
 
 .. list-table::
    :header-rows: 1
@@ -515,24 +514,30 @@ are open or are the limits of what was checked.
    * - item
      - run
      - listed in
-   * - The lane's tree leaves the gated branch ``u_ray.step_clk`` about 50 ps ahead of the mean and picks chain tails by position. The ECO moves the early tail's leaf buffer to RVT, which meets port skew with 5.6 ps to spare on the late side (``u_project.y_delay_1[22]``, +44.4 ps)
-     - 019
-     - run 019
-   * - The ECO's trim of the lanes' branch aims at SS only and re-reads slew only in its last report. Since the tree puts the lanes on time by itself (run 027: within 3.9 ps at SS and 9.7 ps at FF), the trim moved no buffer in runs 027 and 029
+   * - The lane's tree leaves the gated branches of ``u_ray`` about 50 ps ahead of the mean and picks chain tails by position. The ECO moves the earliest port registers' leaf buffers to RVT (three in run 030, worst then -48.2 ps from the mean at SS by its estimate), and sign-off's port skew passes
+     - 019, 030
+     - run 030
+   * - The ECO's trim of the lanes' branch aims at SS only and re-reads slew only in its last report. Since the tree puts the lanes on time by itself (run 030: within 5.5 ps at SS and 13.0 ps at FF), the trim moved no buffer in runs 027, 029 and 030
      - 021, 027
      - run 027
    * - The lane's hold budget at its ports is derived in the specification but is not in its constraints. A lane built with it (run 025) failed sign-off on setup (-1.0 ps, the ``m_color_tready`` path) and IR drop (0.71%, clock buffers stacked on the row ends beside the SRAM strip). A second build (run 028) fixed both, but missed setup by 5.4 ps on one SRAM read path into ``u_splat``
      - 016, 024, 025, 028
      - specification, Lane port hold budget; runs 025 and 028
-   * - The lanes' Liberty views carry no on-chip variation in their input checks: ``write_timing_model`` writes them without the SDC's 5% derates, and the top's derates reach cell and wire delays only. At ``m_color_tready`` the fast view's hold time is 145.0 ps where the lane's own timing needs 159.1 ps. Flat timing, which the own checks run, is the figure to trust at the lane boundary (release 1.1: +5.2 ps hold at FF, lane inputs +26.0 ps)
+   * - The lanes' Liberty views carry no on-chip variation in their input checks: ``write_timing_model`` writes them without the SDC's 5% derates, and the top's derates reach cell and wire delays only. At ``m_color_tready`` the fast view's hold time is 145.0 ps where the lane's own timing needs 159.1 ps. Flat timing, which the own checks run, is the figure to trust at the lane boundary (run 030: +4.2 ps hold at FF, lane inputs +27.5 ps)
      - 026, 027
      - run 026
    * - The lane's flow SDC still leaves ``test_mode`` free, so the lane's repair also times the reset bypass, which no sign-off mode times. Run 025 held it at 0 together with the hold budget, and that lane was taken back out
      - 016, 025
      - run 016
-   * - An ECO reroute on a routed block sweeps the whole die. On the top it took 25.6 minutes and about 18 GB for 29 nets, with the clock nets' non-default rules lifted from untouched nets while it routes. The lane's ECO has not rerouted since run 016, where the sweep did not end in 35 minutes
-     - 016, 018
-     - run 018
+   * - An ECO reroute on a routed block sweeps the whole die, with the clock nets' non-default rules lifted from untouched nets while it routes. In run 030 it took 12.6 minutes for the top's 12 nets and 13.6 to 16.8 minutes for the lane's 34
+     - 016, 018, 030
+     - run 030
+   * - The ECO's clock slew step reads the slow corner only, since the flow loads no typical one, and aims at 60 ps there. Sign-off's TT slew is judged only by sign-off. The port-register step's delay buffers are left out of it (67.6 ps at SS and 55.6 ps at TT behind one in run 030)
+     - 030
+     - run 030
+   * - The lane's grid places no strap via on a rail along the edge of an SRAM halo or at a row end beside a macro. The ECO moves tree buffers off such rails (19 in run 030), but other cells there still draw along the rail
+     - 030
+     - run 030
    * - Surviving mutants: top control 108 (a multiplier's clock-gate enable forced on) and lane control 104 (ring holding register loading on a foreign frame), each equivalent at every pin; the idle-lane clock-gate check sees the first
      - a0b5e4f
      - run 016
@@ -548,18 +553,18 @@ are open or are the limits of what was checked.
    * - Chain 8's registers lie in the north strip, so its links to and from the south corner are long: 1,045.8 and 870.1 um of routed wire with 23 buffers and inverters between them
      - DR-19, 023
      - specification, Clock gates and scan
-   * - The top's worst hold at FF is +4.5 ps at sign-off (``u_lane1/m_color_tdata[55]`` into ``g_output[1].u_pack.first_data[55]``) and +5.2 ps in flat timing
-     - 027, 029
-     - run 027
+   * - The top's worst hold at FF is +4.2 ps at sign-off and in flat timing, on a scan link (``g_output[2].u_pack.first_valid`` into ``u_core_reset_sync.u_sync.stage[1]``)
+     - 030
+     - run 030
    * - Sign-off extracts one parasitic corner, so its SS and FF SPEFs are the same file
      - 015
      - hand-off manifest
    * - The mode SDCs need the sign-off tool's ``sdc.tcl`` (see Timing budgets)
      - none
      - these notes
-   * - The top's VSS drop (2.49%) is at the edge of its 2.5% share
-     - 015
-     - runs table
+   * - The top's VSS drop (2.4956%), its worst data slew at SS (319.2 ps against 320 ps) and its port skew (46.2 ps against 50 ps) are at the edge of their limits
+     - 030
+     - run 030
    * - Every SS and FF figure through an SRAM rests on its typical view with a 10% derate
      - all
      - runs table

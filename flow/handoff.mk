@@ -11,9 +11,9 @@ HANDOFF_MODES := func shift
 # Sign-off names its parasitics by the corners SS, TT and FF, which the Liberty views call slow, typical and fast.
 HANDOFF_RC_CORNERS := SS TT FF
 
-# Run records of the final databases: run 029 built both, the same bytes as the lane's run 019 and the top's run 027
-lane_HANDOFF_RUN ?= 029
-top_HANDOFF_RUN ?= 029
+# Run records of the final databases: run 030 built both
+lane_HANDOFF_RUN ?= 030
+top_HANDOFF_RUN ?= 030
 
 # $(1) design name, $(2) corner: the files of one views session
 handoff_session = $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).clock \

@@ -418,12 +418,27 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
      - 83.5% top with the lanes
      - 7.1% lane, 7.5% top
      - 029-release-signoff
+   * - 030
+     - 7cc84ea to a7975da
+     - lane and top
+     - both levels from an empty build folder for the STATUS copy's reset; the lane's IR drop (0.70%) and the top's clock slew at TT (67.5 ps) mended by ECO steps; lane SIGNOFF PASS (29, release bars); top: every design check passed, record check failed on run 021's figures, renewed
+     - +14.1 lane, +14.9 top (sign-off)
+     - 0.0
+     - +6.5 lane, +4.2 top at FF (sign-off); +4.2 flat
+     - 0
+     - 0
+     - 25,690 lane die
+     - 52,997 lane synth., 14,704 top synth.
+     - 58.3% lane, 83.5% top with the lanes
+     - 8.1% lane, 9.2% top
+     - 030-status-reset-rebuild
 
 The project's own checks, each seen failing once on a bad input, are in
 ``checks.rst``. ``signoff.csv`` holds the main figures of the released
-layouts, written by ``signoff run --record`` (run 019 for the lane, run 021 for the top).
-Runs 025, 026 and 028 are not recorded there, since their changes were taken back out, and no ``--record`` run was made for run 027, so the top's row is still run 021's; run 029's record check found run 027's figures within its bounds.
+layouts, written by ``signoff run --record`` in run 030 for both levels.
+Runs 025, 026 and 028 were not recorded there, since their changes were taken back out.
 
+Run 030 built both levels again for the STATUS copy's reset (record 030).
 Run 029, ``make signoff`` from an empty build folder at commit 6de07e8,
 gave release 1.1's verdicts: with the release bars, SIGNOFF PASS with 29
 checks on the lane and 30 on the top, on the same bytes as runs 019 and 027.

@@ -10,19 +10,23 @@ inputs, merges the six color outputs onto one 128-bit AXI4-Stream and drives
 the register ring through the lanes. The block is built on ASAP7 at 1.0 GHz
 with `fakeram_256x64` memories only, nine a lane and 54 in all.
 
-Both levels are signed off, and every one of the project's own checks
-passes at both. **Release 1.1 is declared at commit 6de07e8.** From that
-commit, `make signoff` on an empty build folder in a fresh clone (run 029)
-built both levels and read SIGNOFF
-PASS with the release bars (`signoff run --release`) on the lane (29 checks)
-and the top (30 checks), and `make handoff` then wrote every hand-off view.
-The lane's layout is byte for byte run 019's and the top's run 027's, so the
-figures below, which name those runs, are run 029's too. Release 1.0
-(commit 34840ea, run 023) had the same lane and the top of run 021.
+Both levels were built again for run 030, since the ring node now clears
+its STATUS copy while its core is in reset. Both were built in a fresh clone
+that started from an empty build folder. The lane's ECO ran last at commit
+a9224db (the same bytes as at bcf9b2c) and the top's at a7975da, whose ECO
+change acts only at the top.
+The lane reads SIGNOFF PASS with the release bars (`signoff run --release`,
+29 checks), and every own check passes at both levels. The top's release run
+passed every check of the design (29) but failed the record check, because
+`runs/signoff.csv` still held run 021's top figures (synthesized cells +2.6%,
+wire length +4.7%). A `--record` run renewed them, and a second release run
+of the top was under way when this README was written. Release 1.1 (commit
+6de07e8, run 029) answered STATUS reads during a core reset with the copy
+from before the reset.
 
 ![routed top](runs/img/d2c_top_routed.png)
 
-The routed top (run 027): six lanes in one column, the input skids in the
+The routed top (run 030): six lanes in one column, the input skids in the
 west strip, packing, FIFOs and merge in the east strip, and the ring node in
 the north strip.
 
@@ -33,52 +37,48 @@ commit of each run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +3.6 ps, top +22.3 ps; flat timing +14.0 ps | 019, 027 |
-| hold, 8 ps uncertainty | no negative slack | lane +7.8 ps, top +4.5 ps (lanes' earliest arcs); flat timing +10.6 ps at SS and +5.2 ps at FF | 019, 027 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, no negative slack at sign-off | lane +14.1 ps, top +14.9 ps; flat timing +15.2 ps | 030 |
+| hold, 8 ps uncertainty | no negative slack | lane +6.5 ps, top +17.7 ps at SS and +4.2 ps at FF; flat timing +19.2 ps at SS and +4.2 ps at FF, lane inputs +27.5 ps at FF | 030 |
 | row time (`row_cycles`) | at most 1,440 cycles | 1,360 | bench `workload` |
 | z-test loop (`ztest_loop_cycles`) | at most 4 cycles | 4 | bench |
-| SLVT share | at most 28% of cells | lane 7.1%, top 7.5% | 019, 027 |
-| lane outline | about 1.4:1, die at most 25,690 um2 | 188.78 x 136.08 um (25,690 um2, 1.39:1), 58.4% finished | 019 |
+| SLVT share | at most 28% of cells | lane 8.1%, top 9.2% | 030 |
+| lane outline | about 1.4:1, die at most 25,690 um2 | 188.78 x 136.08 um (25,690 um2, 1.39:1) | 030 |
 | top channels | at most 12 um | 10.03 um | 006 |
-| routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7, no violation at sign-off | 019, 027 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.38% VDD, 0.44% VSS; top 1.41% VDD, 2.49% VSS | 019, 027 |
-| lanes' clock arrival | within 30 ps of the top's mean | every lane within 3.9 ps at SS and 9.7 ps at FF, by the tree alone; every ring hop within its window, least margin 12.9 ps | 027 |
+| routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7, no violation at sign-off | 030 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.38% VDD, 0.38% VSS; top 1.41% VDD, 2.50% VSS (2.4956%) | 030 |
+| clock slew | at most 60 ps at every corner | top 55.6 ps at TT | 030 |
+| lanes' clock arrival | within 30 ps of the top's mean | every lane within 5.5 ps at SS and 13.0 ps at FF, by the tree alone; every ring hop within its window, least margin 18.4 ps | 030 |
 | withdrawn `fakeram_256x128` | none in any netlist | none | CI, checks |
-| scan | nine chains a level, full scan | lane 8,121 scan flops; top 9 chains through lanes 0 to 5 and then its own segment, 53,501 registers; every chain shifted, and no chain ends on a synchronizer | 019, 027 |
-| lane size | `STRIP_ROWS` 8 to 12 nearest the plan | 53,133 cells at `STRIP_ROWS` = 8 | 012 |
-| mutants | 26 of 30 and 14 of 20 | lane 30 and 19, top 30 and 19 | 019, 021 |
-| coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 98.5% | a0b5e4f |
+| scan | nine chains a level, full scan | lane 8,121 scan flops; top 9 chains through lanes 0 to 5 and then its own segment, 53,501 registers; every chain shifted, and no chain ends on a synchronizer | 030 |
+| lane size | `STRIP_ROWS` 8 to 12 nearest the plan | 52,997 cells at `STRIP_ROWS` = 8 | 030 |
+| mutants | 26 of 30 and 14 of 20 | lane 30 and 19, top 30 and 19 | 030 |
+| coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 98.5% | 030 |
 
 ## Closed and open
 
 Closed in the last runs:
 
-- Release 1.1 (run 029, flow of commit 6de07e8): `make signoff` from an empty build folder gave SIGNOFF PASS with the release bars at both levels and every own check passing, on layouts byte for byte those of runs 019 and 027. `make handoff` then wrote both levels' 28 views.
-- The top's tree now puts the lanes on time by itself (run 027). It times the trunk with its coupling (0.10 fF/um, fitted to run 023's extraction), and its port-register step also holds the top's registers on the lanes' data pins' paths within 25 ps of the mean. The early `s_tready` launch that failed flat timing in run 026 is now clocked at the mean, the lane inputs' worst flat hold is +26.0 ps at FF, and the ECO trims no lane branch buffer.
-- `make top-port-budget` reads the lanes' port hold budget off any signed-off top (record 027). On run 027's top the `m_color_tready` budget falls from 50 ps before the lane's mean to none.
-- CI: clean-clone trials with an empty HOME at 04b4469 and ae3afee printed "ci: 16 passed, 0 failed" in 731 and 783 s, and at b8ff5c0, whose flow is release 1.1's, in 1,324 s, beside run 029's top sign-off and a top trial on 6 threads, and at 4f1f2bf, on an idle machine, in 785 s.
-- An own check probes the top's 1,388 clock gates, the lanes' included, through two idle windows (`make check-top-clock-gates`).
-
-Tried after release 1.0 and taken back out, so the flow builds release 1.1's layouts:
-
-- The lane's hold budget in its constraints, with `test_mode` held at 0 in its flow SDC, built twice:
-  - run 025 (commit a3d30c0) failed sign-off on IR drop (0.71% against 0.5%, five clock buffers stacked on row ends beside the SRAM strip) and setup (-1.0 ps on the `m_color_tready` path that the budget filled with hold buffers);
-  - run 028 (commit ad87a8f), with the tree buffers moved off the SRAMs' row ends and the `m_color_tready` budget taken from run 027's top, met IR drop (0.42%) and cleared the `m_color_tready` path, but missed setup by 5.4 ps on one SRAM read path into `u_splat`, which the ECO's setup step left.
+- STATUS during a core reset (commit 7cc84ea). The core half of the status handshake sat in reset with `rst_n`, so the ring node kept answering STATUS with its copy from before the reset: `busy`, `commit_pending` and the drop count of each lane, and `beats` at the top. The node now holds the copy at the core's reset values while it sees the core in reset. The benches read STATUS from 2.2 us into a long `rst_n` pulse at both levels (`core_reset+status_in_reset` at the lane, `status_in_reset` at the top), and both runs fail on the old ring node.
+- Both levels built again for it (run 030, record 030). The lane's first build failed sign-off on IR drop (0.70% VSS, 0.54% VDD): BUFx12 tree buffers sat on rails that no strap via feeds nearby, one along the halo edge of two abutting SRAMs. Its ECO now moves such buffers onto a via pair (19 on the lane), which gave 0.38% on both rails. The top's first build failed sign-off's 60 ps clock slew at TT on 12 pins behind two BUFx12 leaves, which no limit of the flow stated. Its ECO now repairs clock pins over 60 ps at SS through their tree buffers.
+- The documents now give the minimum `rst_n` low time (50 ns), the outcome of a truncated ring frame at the addressed node, a lane whose source stops inside a frame, the reset latency at the ports, the start of a frame at the top, the bound on the STATUS copy's age, ring writes that meet a core reset, unused register bits, acceptance bounds outside a frame, the output buffer's depth and the RETIRE_LAG that sets VBLANK_MIN.
+- CI: a clean-clone trial with an empty HOME at a9224db printed "ci: 16 passed, 0 failed" in 898 s, beside the lane's ECO. The later flow change (a7975da) is in the ECO stage, which CI does not run.
 
 Open:
 
-- The lane's hold budget is derived in the specification but not in the lane's constraints (two builds, above).
-- The lanes' Liberty views carry no on-chip variation in their input checks: `write_timing_model` drops the SDC's 5% derates, so the top's sign-off through the views reads the lane inputs up to about 14 ps better at FF than the lane's own timing. The project's flat timing check keeps the derates and passes on the release (+5.2 ps hold at FF). A change of `views.tcl` that moves each input check by what the lane's derates add to its own clock and data paths (159.1 ps at `m_color_tready` at FF, against 145.0 ps) is on branch `views-ocv` (commit 4f236cb), outside the release. A top built with those views on 6 threads, on a copy of run 027's build folder without the lane's sign-off, read SIGNOFF FAIL (setup -12.0 ps at SS, clock slew 76.5 ps at TT on one pin) and its flat timing check could not run for want of the lane's SPEFs, so the change is not judged yet.
+- The lane's hold budget is derived in the specification but not in the lane's constraints. Runs 025 and 028 built it and were taken back out (setup misses of -1.0 and -5.4 ps).
+- The lanes' Liberty views carry no on-chip variation in their input checks: `write_timing_model` drops the SDC's 5% derates, so the top's sign-off through the views reads the lane inputs up to about 14 ps better at FF than the lane's own timing. The project's flat timing check keeps the derates (+19.2 ps at SS and +4.2 ps at FF, lane inputs +27.5 ps at FF). A change of `views.tcl` for it is on branch `views-ocv` (commit 4f236cb), not judged on a valid top build.
 - The lane's tree builds one gated branch about 50 ps early and picks chain tails by position, and its flow SDC leaves `test_mode` free.
-- Thin margins of the released top: VSS drop 2.49% against 2.5%, and hold +4.5 ps at FF on `u_lane1/m_color_tdata[55]` into the top's packing (run 027).
+- The ECO's clock slew step works at SS and judges the top's TT slew only through sign-off, since the flow loads no typical corner.
+- Thin margins of the top (run 030): VSS drop 2.4956% against 2.5%, data slew 319.2 ps against 320 ps at SS, port skew 46.2 ps against 50 ps, and hold +4.2 ps at FF on a scan link into `u_core_reset_sync`.
 
 Every known weakness is listed in the integration notes (`doc/integration.rst`), and the run records give the history.
 
 ## RTL freeze
 
 The RTL is frozen at commit 9b3e134, on which the lane's outline was fixed
-(run 008). One change has been made since, with its reason recorded: the
-output skids' sideband bits leave reset at 0 (record 011).
+(run 008). Two changes have been made since, each with its reason recorded:
+the output skids' sideband bits leave reset at 0 (record 011), and the ring
+node clears its STATUS copy while its core is in reset (record 030).
 
 ## Layout of the repository
 
