@@ -502,10 +502,8 @@ off.
 Known weaknesses and open items
 ===============================
 
-The lane of run 030 reads SIGNOFF PASS with the release bars. The top of
-run 030 passed every check of the design with the release bars, and its
-record check is taken again on the renewed figures (record 030). The items
-below are open or are the limits of what was checked.
+Both levels of run 030 read SIGNOFF PASS with the release bars (record
+030). The items below are open or are the limits of what was checked.
 
 .. list-table::
    :header-rows: 1

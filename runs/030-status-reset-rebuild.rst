@@ -180,4 +180,14 @@ Not done in this run: the lane's ECO was not run again at a7975da, and the
 run took longer than a plain ``make signoff`` because of the two ECO rounds,
 so its stages are not timed here.
 
-The second release run of the top is not recorded here yet.
+The second release run of the top, at commit f614bc8, whose flow is
+a7975da's, compared with the renewed figures:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1848 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS d2c_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels of run 030 are signed off with the release bars.

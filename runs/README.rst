@@ -421,7 +421,7 @@ rest on the lane's abstract or on the typical-only SRAM view are estimates.
    * - 030
      - 7cc84ea to a7975da
      - lane and top
-     - both levels from an empty build folder for the STATUS copy's reset; the lane's IR drop (0.70%) and the top's clock slew at TT (67.5 ps) mended by ECO steps; lane SIGNOFF PASS (29, release bars); top: every design check passed, record check failed on run 021's figures, renewed
+     - both levels from an empty build folder for the STATUS copy's reset; the lane's IR drop (0.70%) and the top's clock slew at TT (67.5 ps) mended by ECO steps; lane SIGNOFF PASS (29, release bars); top SIGNOFF PASS (30, release bars) after its record was renewed from run 021's figures
      - +14.1 lane, +14.9 top (sign-off)
      - 0.0
      - +6.5 lane, +4.2 top at FF (sign-off); +4.2 flat

@@ -15,12 +15,12 @@ its STATUS copy while its core is in reset. Both were built in a fresh clone
 that started from an empty build folder. The lane's ECO ran last at commit
 a9224db (the same bytes as at bcf9b2c) and the top's at a7975da, whose ECO
 change acts only at the top.
-The lane reads SIGNOFF PASS with the release bars (`signoff run --release`,
-29 checks), and every own check passes at both levels. The top's release run
-passed every check of the design (29) but failed the record check, because
+Both read SIGNOFF PASS with the release bars (`signoff run --release`): the
+lane with 29 checks and the top with 30, and every own check passes at both
+levels. The top's first release run had failed only the record check, since
 `runs/signoff.csv` still held run 021's top figures (synthesized cells +2.6%,
-wire length +4.7%). A `--record` run renewed them, and a second release run
-of the top was under way when this README was written. Release 1.1 (commit
+wire length +4.7%). A `--record` run renewed them before the second.
+Release 1.1 (commit
 6de07e8, run 029) answered STATUS reads during a core reset with the copy
 from before the reset.
 
