@@ -165,7 +165,7 @@ through a four-phase handshake whose request passes ``d2c_sync``, and the
 status copy returns the same way.
 
 The clock arrival at the top's own registers, from the pin, at sign-off's
-corners (``d2c_top_<corner>.clock`` of the hand-off, run 029):
+corners (``d2c_top_<corner>.clock`` of the hand-off, run 030):
 
 .. list-table::
    :header-rows: 1
@@ -180,39 +180,39 @@ corners (``d2c_top_<corner>.clock`` of the hand-off, run 029):
    * - ``clk``
      - 4,707
      - slow
-     - 556.2
-     - 33.9
-     - 622.5
+     - 608.9
+     - 34.1
+     - 639.5
    * - ``clk``
      - 4,707
      - typical
-     - 418.4
-     - 25.8
-     - 504.0
+     - 458.1
+     - 26.0
+     - 515.2
    * - ``clk``
      - 4,707
      - fast
-     - 340.0
-     - 21.3
-     - 432.4
+     - 371.1
+     - 21.4
+     - 442.6
    * - ``ring_clk``
      - 92
      - slow
-     - 219.3
-     - 33.9
-     - 622.5
+     - 325.1
+     - 34.1
+     - 635.9
    * - ``ring_clk``
      - 92
      - typical
-     - 168.6
-     - 25.8
-     - 504.0
+     - 260.4
+     - 26.0
+     - 515.2
    * - ``ring_clk``
      - 92
      - fast
-     - 139.7
-     - 21.3
-     - 432.4
+     - 224.0
+     - 21.4
+     - 442.6
 
 The lanes' clock pins load the top's tree through their Liberty views, so
 these figures are estimates. The least and greatest figures of the top's

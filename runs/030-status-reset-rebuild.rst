@@ -191,3 +191,9 @@ a7975da's, compared with the renewed figures:
     SIGNOFF PASS d2c_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Both levels of run 030 are signed off with the release bars.
+
+``make handoff`` then ran in the same clone at commit 6da2885:
+
+::
+
+    handoff_manifest: PASS: 28 files, 10 estimates, commit 6da2885da153bf0065a43b6479b6a965c61d27a0, written to build/handoff/MANIFEST.csv

@@ -20,6 +20,8 @@ lane with 29 checks and the top with 30, and every own check passes at both
 levels. The top's first release run had failed only the record check, since
 `runs/signoff.csv` still held run 021's top figures (synthesized cells +2.6%,
 wire length +4.7%). A `--record` run renewed them before the second.
+`make handoff` then wrote every hand-off view from run 030 (manifest PASS,
+28 files).
 Release 1.1 (commit
 6de07e8, run 029) answered STATUS reads during a core reset with the copy
 from before the reset.
