@@ -12,10 +12,10 @@ place, time, power and test the block. Behaviour, formats and registers are
 in the specification and the interface document.
 
 Figures name their run. Both levels' databases are run 030's, built from
-an empty build folder at commit 7cc84ea and finished from their ECO stage at
-commit a9224db, and signed off with the release bars; the hand-off is built
-from run 030. Release 1.1 (run 029) had the lane of run 019 and the top of
-run 027. Figures of
+an empty build folder and signed off with the release bars: the lane's ECO
+stage ran last at commit a9224db (the same bytes as at bcf9b2c) and the top's
+at commit a7975da. The hand-off is built from run 030. Release 1.1 (run 029)
+had the lane of run 019 and the top of run 027. Figures of
 runs 015 to 020 describe earlier top databases and are named as such. Figures that rest on the SRAM's typical-only view or on the lanes'
 timing views (their abstract at the top) are marked as estimates.
 

@@ -356,10 +356,12 @@ Frame end and flush
 After the last pixel of a frame, the rows from ``H - 1 - RETIRE_LAG`` to
 ``H - 1`` are still open. The lane flushes them: the retire unit then uses the
 retire slot and every read slot that no footprint needs, as far as the output
-buffer has room. The output buffer holds four retire reads (eight beats)
-behind the port register. A pixel with TUSER of the next frame is accepted
-once the retire of row ``H - 1`` has started, and at the latest within four
-``clk`` cycles of that row's first beat.
+buffer has room. Behind the lane's port lie a two-entry skid, a port
+register and an output buffer of four retire reads (eight beats), so up to 11
+beats of earlier rows can still wait for the port when a pixel with TUSER of
+the next frame is accepted. Such a pixel is accepted once the retire of row
+``H - 1`` has started, and at the latest within four ``clk`` cycles of that
+row's first beat.
 
 The source must leave a vertical blanking of at least
 ``VBLANK_MIN = 512 * (RETIRE_LAG + 1)`` ``clk`` cycles from the handshake of a
